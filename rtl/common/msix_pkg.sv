@@ -3,7 +3,7 @@
 // ============================================================================
 
 `ifndef MSIX_QUEUE_DEPTH
-`define MSIX_QUEUE_DEPTH 16
+`define MSIX_QUEUE_DEPTH 20
 `endif
 
 package msix_pkg;

@@ -1,0 +1,128 @@
+// ============================================================================
+// msix_completion_delay.sv : read descriptor delay from E3 to E7
+// ============================================================================
+
+module msix_completion_delay
+  import msix_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // Descriptor at the dispatch edge (E3)
+  input  logic        in_valid,
+  input  logic [7:0]  in_tag,
+  input  logic [1:0]  in_kind,
+  input  logic [1:0]  in_bank,
+  input  logic [5:0]  in_shift,
+  input  logic        in_is_pf,
+  input  logic        in_enable,
+  input  logic        in_fmask,
+
+  // Descriptor at the decide edge (E7)
+  output logic        cpl_valid,
+  output logic [7:0]  cpl_tag,
+  output logic [1:0]  cpl_kind,
+  output logic [1:0]  cpl_bank,
+  output logic [5:0]  cpl_shift,
+  output logic [6:0]  cpl_count,
+  output logic [63:0] cpl_data
+);
+
+  // Registers at E3, E4, E5 and E6; the outputs are the E7 register
+  localparam int STAGES = 4;
+  localparam int WIDTH  = 21;
+
+  logic [STAGES-1:0]            stage_valid;
+  logic [STAGES-1:0][WIDTH-1:0] stage_payload;
+
+  // ==========================================================================
+  // Delay stages
+  // ==========================================================================
+  for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
+    logic             load;
+    logic             stage_clk;
+    logic             valid;
+    logic [WIDTH-1:0] source;
+    logic [WIDTH-1:0] payload;
+
+    if (stage == 0) begin : g_first
+      assign load   = in_valid;
+      assign source = {in_tag, in_kind, in_bank, in_shift, in_is_pf, in_enable, in_fmask};
+    end else begin : g_next
+      assign load   = stage_valid[stage-1];
+      assign source = stage_payload[stage-1];
+    end
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      payload <= source;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid <= 1'b0;
+      end else begin
+        valid <= load;
+      end
+    end
+
+    assign stage_valid[stage]   = valid;
+    assign stage_payload[stage] = payload;
+  end
+
+  // ==========================================================================
+  // Output register
+  // ==========================================================================
+  logic [7:0]  last_tag;
+  logic [1:0]  last_kind;
+  logic [1:0]  last_bank;
+  logic [5:0]  last_shift;
+  logic        last_is_pf;
+  logic        last_enable;
+  logic        last_fmask;
+  logic        output_clk;
+  logic [6:0]  vector_count;
+  logic [15:0] control_word;
+
+  assign {last_tag, last_kind, last_bank, last_shift, last_is_pf, last_enable, last_fmask}
+      = stage_payload[STAGES-1];
+
+  // Control word: Enable, Function Mask and table size minus one
+  assign vector_count = last_is_pf ? 7'(PF_VECTORS) : 7'(VF_VECTORS);
+  assign control_word = {last_enable, last_fmask, 3'd0, 11'(vector_count - 7'd1)};
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (stage_valid[STAGES-1]),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    cpl_tag   <= last_tag;
+    cpl_bank  <= last_bank;
+    cpl_shift <= last_shift;
+    cpl_count <= vector_count;
+    cpl_data  <= (last_kind == CPL_LOCAL) ? {48'd0, control_word} : 64'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cpl_valid <= 1'b0;
+      cpl_kind  <= CPL_TABLE;
+    end else begin
+      cpl_valid <= stage_valid[STAGES-1];
+      if (stage_valid[STAGES-1]) begin
+        cpl_kind <= last_kind;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,49 @@
+# ============================================================================
+# msix_frontend.toml : sign-off configuration of the frontend partition
+# ============================================================================
+
+include = "signoff/msix_frontend.limits.toml"
+design  = "designs/msix_frontend.json"
+
+[files]
+synth = "build/msix_frontend/1_synth.v"
+odb   = "build/msix_frontend/6_final.odb"
+gds   = "build/msix_frontend/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/msix_frontend/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/msix_frontend/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Partition port budgets
+# ----------------------------------------------------------------------------
+# Every partition port is budgeted at 70% of the period outside the partition.
+[[timing.port]]
+name       = "*"
+input_pct  = [0, 70]
+output_pct = [0, 70]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 4
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and chains stitched by the placement flow"

@@ -1,0 +1,78 @@
+# ============================================================================
+# msix_top.toml : sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/msix_top.limits.toml"
+design  = "designs/msix_top.json"
+
+[files]
+synth = "build/msix_top/1_synth.v"
+odb   = "build/msix_top/6_final.odb"
+gds   = "build/msix_top/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/msix_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/msix_top/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Other ports
+# ----------------------------------------------------------------------------
+# Clocks, resets and scan ports, and every port in shift mode, take the
+# transaction layer's budget, the tightest of the specification's.
+[[timing.port]]
+name      = "*"
+input_ns  = [0, 0.45]
+output_ns = [0, 0.45]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n", "ring_rst_n"]
+reason = "asynchronous reset inputs, each synchronized in its own domain"
+
+# ----------------------------------------------------------------------------
+# Hardened blocks and macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "msix_bank"
+lef   = "build/msix_bank/views/msix_bank.lef"
+gds   = "build/msix_bank/6_final.gds"
+lib   = { slow = "build/msix_bank/views/msix_bank_SS.lib", fast = "build/msix_bank/views/msix_bank_FF.lib", typical = "build/msix_bank/views/msix_bank_TT.lib" }
+
+[[macro]]
+name  = "msix_frontend"
+lef   = "build/msix_frontend/views/msix_frontend.lef"
+gds   = "build/msix_frontend/6_final.gds"
+lib   = { slow = "build/msix_frontend/views/msix_frontend_SS.lib", fast = "build/msix_frontend/views/msix_frontend_FF.lib", typical = "build/msix_frontend/views/msix_frontend_TT.lib" }
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["rtl/macros/fakeram7_256x34.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and chains stitched by the placement flow"
