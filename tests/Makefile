@@ -1,0 +1,34 @@
+# ============================================================================
+# Makefile : own tests of the RTL beside the sign-off bench
+# ============================================================================
+
+ROOT := $(abspath ..)
+
+# Every build output goes under BUILD_DIR, never into tests/
+BUILD_DIR ?= $(ROOT)/build/tests
+export BUILD_DIR
+
+.PHONY: all bench queue_depth four_state four_state_forced_x
+
+all: bench queue_depth four_state four_state_forced_x
+
+# ----------------------------------------------------------------------------
+# Testbench runs, as the sign-off bench check makes them
+# ----------------------------------------------------------------------------
+bench:
+	$(ROOT)/tests/run_bench.sh
+
+# ----------------------------------------------------------------------------
+# Bank 3 stream and credits at the smallest and largest queue depths
+# ----------------------------------------------------------------------------
+queue_depth:
+	$(ROOT)/tests/queue_depth/run.sh
+
+# ----------------------------------------------------------------------------
+# Control outputs known after reset, and the same check seen to fail
+# ----------------------------------------------------------------------------
+four_state:
+	$(ROOT)/tests/four_state/run.sh
+
+four_state_forced_x:
+	$(ROOT)/tests/four_state/run.sh --forced-x
