@@ -1,0 +1,51 @@
+# ============================================================================
+# Makefile : build, test and sign-off entry points
+# ============================================================================
+
+SHELL     := bash
+BUILD_DIR ?= build
+LEVELS    := msix_bank msix_frontend msix_top
+
+include flow/flow.mk
+
+.PHONY: check lint-rtl test-model test-own bench early model signoff clean
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Function, own tests, the bank's flow through global placement with its
+# floorplan check, and the early sign-off of every level.
+check: bench test-model test-own msix_bank-check-gplace early
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+bench:
+	@for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/$$level.bench \
+	    > $(BUILD_DIR)/signoff_$$level.bench.log 2>&1 & \
+	done; \
+	status=0; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for level in $(LEVELS); do tail -25 $(BUILD_DIR)/signoff_$$level.bench.log; done; \
+	exit $$status
+
+test-model:
+	python3 -m pytest -q tests/model
+
+test-own:
+	$(MAKE) -C tests queue_depth four_state four_state_forced_x BUILD_DIR=$(abspath $(BUILD_DIR))/tests
+
+model:
+	$(MAKE) -C model model seeded BUILD=$(abspath $(BUILD_DIR))/model
+
+# ----------------------------------------------------------------------------
+# Early sign-off: the bank on its placed database, the others on their netlists
+# ----------------------------------------------------------------------------
+early: $(BUILD_DIR)/msix_bank/4_gplace.odb $(BUILD_DIR)/msix_frontend/1_synth.v $(BUILD_DIR)/msix_top/1_synth.v
+	signoff run signoff/msix_bank.toml --early $(BUILD_DIR)/msix_bank/4_gplace.odb --out $(BUILD_DIR)/signoff/msix_bank.early
+	signoff run signoff/msix_frontend.toml --early $(BUILD_DIR)/msix_frontend/1_synth.v --out $(BUILD_DIR)/signoff/msix_frontend.early
+	signoff run signoff/msix_top.toml --early $(BUILD_DIR)/msix_top/1_synth.v --out $(BUILD_DIR)/signoff/msix_top.early
+
+clean:
+	rm -rf $(BUILD_DIR)/*

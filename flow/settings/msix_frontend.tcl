@@ -1,0 +1,55 @@
+# ============================================================================
+# msix_frontend.tcl : front-end partition settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set core_width        68.0
+set core_height       68.0
+set utilization_max   0.54
+set max_layer         M5
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The control word file is read at E2 from the grant register and feeds the
+# dispatch register, so it stands at the north edge with its pins facing the
+# logic in the middle of the block.
+set control_master    fakeregfile_64x64
+set control_anchor    {north 0.55}
+set control_orient    R0
+set macro_halo        3.0
+set macro_facing      {fakeregfile_64x64 west}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# edge  layers  span along the edge (fraction)  ports in order
+set pin_groups {
+  {west  M4 {0.02 0.98} {evt_valid* evt_ready* evt_function* evt_vector*}}
+  {east  M4 {0.10 0.70} {tl_req_*}}
+  {east  M4 {0.70 0.80} {err_inject_req err_inject_armed}}
+  {south M5 {0.05 0.45} {disp_*}}
+  {south M5 {0.45 0.60} {clk rst_n scan_en scan_in* scan_out* credit_* err_evt_drop err_req_unsupported}}
+  {south M5 {0.60 0.95} {cpl_*}}
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# layer  width  spacing  pitch  offset; the M5 straps are the supply pins
+set straps {
+  {M5 0.120 0.072 5.400 1.500}
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# The front end is nearly full, so the cells take most of the free rows.
+set place_density_margin 0.15
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_domains      {{clk {0 1 2 3}}}

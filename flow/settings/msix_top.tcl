@@ -1,0 +1,61 @@
+# ============================================================================
+# msix_top.tcl : top-level settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The die follows the partitions: the bank row along the south edge, the
+# strip of top logic on its north edges, and the front end in the west arm.
+# The replay-buffer block owns the northeast corner, hence the notch.
+set banks             {u_bank0 u_bank1 u_bank2 u_bank3}
+set frontend          u_frontend
+set edge_margin       1.0
+set bank_channel      5.0
+set ring_column       10.0
+set ring_column_after u_bank1
+set strip_height      10.0
+set utilization_max   0.54
+set max_layer         M7
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Edges: west, south, notch_west (the notch's vertical edge) and notch_south
+# (its horizontal edge). A span is a fraction of the edge, the gap between
+# two instances, or 'align INSTANCE' to face the pin that the port's net
+# reaches on that instance.
+set pin_groups {
+  {west        {M4 M6} {align u_frontend}          {evt_*}}
+  {notch_west  {M4 M6} {align u_frontend}          {tl_req_*}}
+  {notch_south M5      {0.01 0.45}                 {tl_msg_* tl_cpl_*}}
+  {south       M5      {between u_bank0 u_bank1}   {scan_in[0:7] scan_out[0:7]}}
+  {south       M5      {between u_bank1 u_bank2}   {clk rst_n scan_en scan_in[16:23] scan_out[16:23] ring_*}}
+  {south       M5      {between u_bank2 u_bank3}   {scan_in[8:15] scan_out[8:15]}}
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# layer  width  spacing  pitch  offset
+# M5 serves the top's own rows; M6 crosses every partition and lands on its
+# M5 pins; M7 carries the supply pins.
+set straps {
+  {M5 0.120 0.072  5.400 1.500}
+  {M6 0.288 0.096 10.800 2.000}
+  {M7 0.544 0.160 21.600 4.000}
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# The top's own cells fill little of the strip and the ring column; the
+# margin holds the merge at the notch and the ring client at the south end.
+set place_density_margin 0.40
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# The partitions' chains pass through their own scan ports.
+set scan_domains      {{clk {20 21 22}} {ring_clk {23}}}
+set scan_partitions   {u_bank0 0 u_bank1 4 u_bank2 8 u_bank3 12 u_frontend 16}
