@@ -6,7 +6,14 @@ SHELL     := bash
 BUILD_DIR ?= build
 LEVELS    := msix_bank msix_frontend msix_top
 
+# Install locations of the flow scripts and kits on this kind of machine
+export FLOW_HOME  ?= /opt/orfs/flow
+export PDK_ROOT   ?= /opt/pdk
+export PYTHON_EXE ?= /opt/eda/bin/python3
+
 include flow/flow.mk
+
+BENCH_CHECKS ?= lock,design,bench
 
 .PHONY: check lint-rtl test-model test-own bench early model signoff clean
 
@@ -21,13 +28,14 @@ check: bench test-model test-own msix_bank-check-gplace early
 # Function
 # ----------------------------------------------------------------------------
 bench:
+	@mkdir -p $(BUILD_DIR)/signoff
 	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/$$level.bench \
-	    > $(BUILD_DIR)/signoff_$$level.bench.log 2>&1 & \
+	  signoff run signoff/$$level.toml --only $(BENCH_CHECKS) --out $(BUILD_DIR)/signoff/$$level.bench \
+	    > $(BUILD_DIR)/signoff/$$level.bench.log 2>&1 & \
 	done; \
 	status=0; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
-	for level in $(LEVELS); do tail -25 $(BUILD_DIR)/signoff_$$level.bench.log; done; \
+	for level in $(LEVELS); do tail -n 25 $(BUILD_DIR)/signoff/$$level.bench.log; done; \
 	exit $$status
 
 test-model:
