@@ -43,6 +43,11 @@ model = ["rtl/macros/fakeram_256x64.v"]
 name  = "fakeram7_256x34"
 model = ["rtl/macros/fakeram7_256x34.v"]
 
+# The front end's SRAM, for the testbench at the top that tests this level
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

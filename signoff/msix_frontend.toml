@@ -39,6 +39,15 @@ load_ff    = 4
 name  = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
 
+# The banks' SRAMs, for the testbench at the top that tests this level
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["rtl/macros/fakeram7_256x34.v"]
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

@@ -1,0 +1,63 @@
+====
+Runs
+====
+
+Each run that decided something has a record in this folder. The table
+lists the figures of every run of the physical flow. Timing is at the SS
+corner in func mode with the constraints' derates; before the clock tree
+clocks are ideal. Figures that rest on the SRAMs' typical-only Liberty are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Utilization
+   * - P1
+     - a41c6fc
+     - msix_bank
+     - detailed placement
+     - +32.3
+     - 0
+     - -7.6
+     - 0
+     - not routed
+     - 2,434.5
+     - 53.3%
+   * - P1
+     - a41c6fc
+     - msix_frontend
+     - detailed placement
+     - +10.5
+     - 0
+     - -7.7
+     - 0
+     - not routed
+     - 2,186.8
+     - 52.5%
+   * - P1
+     - a41c6fc
+     - msix_top
+     - detailed placement
+     - +185.0
+     - 0
+     - +17.5
+     - 0
+     - not routed
+     - 905.4
+     - 13.6% of own rows
+
+Records:
+
+* ``synthesis_s1.rst``: trial synthesis and the choice of queue depth.
+* ``placement_p1.rst``: first placement of the three levels.
+* ``bench_b1.rst``: first runs of the testbench on the RTL.
