@@ -20,9 +20,9 @@ BENCH_CHECKS ?= lock,design,bench
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# Function, own tests, the bank's flow through global placement with its
+# Function, own tests, the bank's flow through detailed placement with its
 # floorplan check, and the early sign-off of every level.
-check: bench test-model test-own msix_bank-check-gplace early
+check: bench test-model test-own msix_bank-check-floorplan early
 
 # ----------------------------------------------------------------------------
 # Function
@@ -50,8 +50,8 @@ model:
 # ----------------------------------------------------------------------------
 # Early sign-off: the bank on its placed database, the others on their netlists
 # ----------------------------------------------------------------------------
-early: $(BUILD_DIR)/msix_bank/4_gplace.odb $(BUILD_DIR)/msix_frontend/1_synth.v $(BUILD_DIR)/msix_top/1_synth.v
-	signoff run signoff/msix_bank.toml --early $(BUILD_DIR)/msix_bank/4_gplace.odb --out $(BUILD_DIR)/signoff/msix_bank.early
+early: $(BUILD_DIR)/msix_bank/5_dplace.odb $(BUILD_DIR)/msix_frontend/1_synth.v $(BUILD_DIR)/msix_top/1_synth.v
+	signoff run signoff/msix_bank.toml --early $(BUILD_DIR)/msix_bank/5_dplace.odb --out $(BUILD_DIR)/signoff/msix_bank.early
 	signoff run signoff/msix_frontend.toml --early $(BUILD_DIR)/msix_frontend/1_synth.v --out $(BUILD_DIR)/signoff/msix_frontend.early
 	signoff run signoff/msix_top.toml --early $(BUILD_DIR)/msix_top/1_synth.v --out $(BUILD_DIR)/signoff/msix_top.early
 

@@ -300,7 +300,7 @@ The front end holds one credit for each entry of a bank's message queue
 Each credit is therefore busy for 11 - 3 = 8 cycles, and a bank that receives
 an operation every cycle needs 8 credits in circulation. A queue of 8 entries
 still gives one message per cycle into one bank, with no margin, and the
-planned 16 entries leave 8 credits to absorb a stall of tl_msg. The loop holds
+chosen 20 entries leave 12 credits to absorb a stall of tl_msg. The loop holds
 only if no register slice is added on the disp\_, msg\_ or credit\_ paths, the
 merge grant returns within the E8 cycle and the credit is checked at E3, not
 at the grant. One more cycle anywhere in it would give 8/9 = 0.89 message per
@@ -318,7 +318,7 @@ deferred (section 4.1).
 
 The depth sets only the burst that is absorbed while tl_msg_ready is low. With
 tl_msg stopped, 4 x QUEUE_DEPTH + 2 messages wait in the bank queues and the
-top's buffer (66 at depth 16), after which events wait in the engine buffers,
+top's buffer (82 at depth 20), after which events wait in the engine buffers,
 and evt_ready falls once a buffer is full.
 
 7 Sizes
@@ -356,7 +356,11 @@ The figures are derived as follows:
 The queue depth moves the bank's size most, by 105 flops (38 um2) for each
 entry. The bank's core at 54% is 12,125 um2 at depth 8 and 12,965 um2 at
 depth 20. The depth is set after trial synthesis within 8 to 20, planned at
-16, so that the bank comes nearest 20,000 cells. The synthesized and placed
+16, so that the bank comes nearest 20,000 cells. At the first synthesis the
+bank came to 10,690 cells at depth 8, 12,143 at depth 16 and 13,005 at depth
+20, so the depth is 20 (run S1). The design is smaller than estimated: 69,083
+cells in all against 110,000, with the flops near their estimates (bank 4,135,
+front end 3,720, top 972) and fewer logic cells. The synthesized and placed
 cell counts, areas and utilization are recorded in the run records, and the
 outlines in section 8 are recomputed from them.
 

@@ -321,11 +321,9 @@ check(not open_pins, "every supply pin on a supply net" + (f": {' '.join(open_pi
 for net_name in ("VDD", "VSS"):
     net = block.findNet(net_name)
     check(net is not None and net.getSWires() and net.getBTerms(), f"{net_name} has a grid and supply pins")
-    try:
-        stage.tcl(f"check_power_grid -net {net_name}")
-        check(True, f"{net_name} grid connected (check_power_grid)")
-    except Exception as error:
-        check(False, f"{net_name} grid connected (check_power_grid): {error}")
+    # evalTclString does not raise on a Tcl error, so the outcome is caught in Tcl
+    outcome = stage.tcl(f"if {{[catch {{check_power_grid -net {net_name}}} message]}} {{set message}} {{set ok ok}}")
+    check(outcome == "ok", f"{net_name} grid connected (check_power_grid)" + ("" if outcome == "ok" else f": {outcome}"))
 
 print()
 if failures:

@@ -68,7 +68,7 @@ Murphi models (`apt-get install rumur`).
 The test command is `make check`, which `.ci/run` calls. It runs the
 sign-off command's lock, design and bench checks on every level, the
 reference model's tests, the queue-depth and four-state tests, the bank's
-flow through global placement with `flow/check_floorplan.py`, and the early
+flow through detailed placement with `flow/check_floorplan.py`, and the early
 sign-off of every level.
 
 | Command | What it does |
