@@ -59,6 +59,11 @@ module msix_tb;
   localparam int          TL_ACCEPT_BOUND   = 40;
   localparam int          SWEEP_PIPELINE    = 24;
 
+  // A falling rst_n reaches the ring client within three clk and two
+  // ring_clk edges (24 ns). An access still in progress one ring_clk later
+  // has seen it, and its response leaves at least one more cycle after that.
+  localparam real         CORE_SEEN_NS      = 55.0;
+
   // With tl_msg_ready held high the merge takes a message every cycle, as
   // many as are dispatched, so the queues hold no backlog. A read then waits
   // at most one arbiter round (17 cycles) for each of the four reads that may
@@ -1453,6 +1458,20 @@ module msix_tb;
       end
     endtask
 
+    // Wait until every queued event has been accepted
+    static task automatic wait_events_accepted(int timeout);
+      longint start;
+      start = cycle;
+      while (events_waiting()) begin
+        @(posedge clk);
+        if (cycle - start > timeout) begin
+          fail($sformatf("events not accepted within %0d cycles", timeout));
+          report_outstanding();
+          return;
+        end
+      end
+    endtask
+
     static task automatic wait_requests(int timeout = 2000);
       longint start;
       start = cycle;
@@ -1550,6 +1569,15 @@ module msix_tb;
       word = {$urandom, $urandom};
       word[32] = mask;
       request_write(SPACE_TABLE, index_function(v), 2 * index_vector(v) + 1, 8'h10, word, not_before);
+    endtask
+
+    // Table write of random bytes that leaves the vector masked
+    static task automatic parity_write(int v, int qword, logic [7:0] be);
+      logic [63:0] word;
+      word = {$urandom, $urandom};
+      if (qword == 1)
+        word[32] = 1'b1;
+      request_write(SPACE_TABLE, index_function(v), 2 * index_vector(v) + qword, be, word);
     endtask
 
     static task automatic program_vector(int v, bit mask);
@@ -1833,6 +1861,8 @@ module msix_tb;
           may_error = 1'b1;
         if (t0 >= fall + 3.0 * RING_PERIOD_NS && t0 <= rise)
           must_error = 1'b1;
+        if (t0 <= rise && t1 >= fall + CORE_SEEN_NS)
+          must_error = 1'b1;
       end
     endfunction
 
@@ -2026,6 +2056,9 @@ module msix_tb;
       end
       wait_quiet();
 
+      // Every pending bit set, read, cleared and read again
+      every_pending_bit();
+
       // Byte-enable writes and reads, back to back
       vectors = '{0, 5, 63, vector_index(1, 0), vector_index(2, 1), vector_index(700, 0),
                   vector_index(1500, 1), vector_index(LAST_FUNCTION, 1)};
@@ -2069,6 +2102,8 @@ module msix_tb;
       list = '{9, 10, 11, 1000, 1001, LAST_FUNCTION};
       foreach (list[i]) begin
         set_control(list[i], 1'b1, 1'b0);
+        write_mask(vector_index(list[i], 0), 1'b1);
+        write_mask(vector_index(list[i], 1), 1'b1);
       end
       wait_quiet();
       send_event(0, vector_index(9, 0));
@@ -2193,6 +2228,50 @@ module msix_tb;
       check_register(REG_EVT_DROP, "EVT_DROP after a refused clear");
       check_register(REG_PARITY_INJECT, "PARITY_INJECT");
       check_counters("at the end of the table run");
+    endtask
+
+    // ========================================================================
+    // Test: every pending bit
+    // ========================================================================
+
+    // Every vector is pended and read back through the PBA of its function,
+    // first a random half and then the rest, so that a bit that cannot be
+    // set, or one set by a write to another entry, shows in some read. The
+    // unmasking writes then replay every vector and clear its bit, and a
+    // second read of every PBA must find them all clear. Every vector must
+    // still be masked when this starts.
+    static task automatic read_every_pba();
+      for (int fn = 0; fn <= LAST_FUNCTION; fn++)
+        read_pba(fn);
+      wait_quiet(30, 20000);
+    endtask
+
+    static task automatic pend_vectors(bit chosen[VECTORS], bit value);
+      for (int v = 0; v < VECTORS; v++)
+        if (chosen[v] == value)
+          send_event($urandom_range(15), v);
+      wait_quiet(30, 12000);
+    endtask
+
+    static task automatic every_pending_bit();
+      bit chosen[VECTORS];
+      int order[$];
+      for (int fn = 0; fn <= LAST_FUNCTION; fn++)
+        set_control(fn, 1'b1, 1'b0);
+      wait_requests(20000);
+      wait_quiet(30, 12000);
+      for (int v = 0; v < VECTORS; v++) begin
+        chosen[v] = 1'($urandom_range(1));
+        order.push_back(v);
+      end
+      pend_vectors(chosen, 1'b1);
+      read_every_pba();
+      pend_vectors(chosen, 1'b0);
+      order.shuffle();
+      foreach (order[i])
+        write_mask(order[i], 1'b0);
+      wait_quiet(30, 20000);
+      read_every_pba();
     endtask
 
     // ========================================================================
@@ -2501,12 +2580,13 @@ module msix_tb;
       build_pool(32, -1, 1'b1, 1'b1, 1, 1500);
       wait_quiet();
 
-      // Long stalls on both channels under traffic and reads
-      split_pool(0, 7);
+      // Long stalls on both channels under traffic and reads, so that every
+      // engine's events are squashed and retried
+      split_pool(0, 15);
       check_engine_order = 1'b1;
       set_pattern(msg_pattern, READY_STRETCH, 0, 10, 60, 40, 300);
       set_pattern(cpl_pattern, READY_STRETCH, 0, 5, 40, 30, 200);
-      generators(0, 7, -1, 3);
+      generators(0, 15, -1, 3);
       start = cycle;
       while (cycle - start < 3000) begin
         cycles(10 + $urandom_range(40));
@@ -2548,6 +2628,47 @@ module msix_tb;
       wait_quiet();
       write_mask(fence_vectors[0], 1'b0);
       wait_quiet();
+
+      // A completion that waits in the buffer behind a held one keeps its
+      // count of older messages. One bank at a time holds them, so that its
+      // count alone decides the release. Each round enqueues exactly one
+      // completion, so three rounds reach every buffer entry, and the two
+      // counts set every bit of the counter.
+      for (int round = 0; round < 24; round++) begin
+        int     ahead;
+        int     bank;
+        longint released;
+        bank  = round / 6;
+        ahead = (round % 6 < 3) ? 15 : 16;
+        if (ahead > QUEUE_DEPTH)
+          ahead = QUEUE_DEPTH - ((round % 6 < 3) ? 1 : 0);
+        set_pattern(msg_pattern, READY_NEVER);
+        set_pattern(cpl_pattern, READY_NEVER);
+        request_read(SPACE_CONTROL, index_function(fence_vectors[round % 4]), 0);
+        wait_requests();
+        cycles(30);
+        for (int i = 0; i < ahead; i++)
+          send_event(i % 16, fence_vectors[bank]);
+        wait_events_accepted(200);
+        cycles(ahead + 40);
+        v = fence_vectors[(round + 1) % 4];
+        if (round % 2 == 0)
+          r = make_request(1'b0, SPACE_TABLE, index_function(v), 2 * index_vector(v), 8'hFF, '0);
+        else
+          r = make_request(1'b0, SPACE_PBA, index_function(v), 0, 8'hFF, '0);
+        r.fence = messages_expected_total;
+        tl_queue.push_back(r);
+        wait_requests();
+        cycles(30);
+        released = completions_out;
+        set_pattern(cpl_pattern, READY_ALWAYS);
+        cycles(40);
+        if (completions_out != released + 1)
+          fail($sformatf("round %0d: %0d completions left while %0d messages of bank %0d were held at tl_msg, expected 1",
+                         round, completions_out - released, ahead, bank));
+        set_pattern(msg_pattern, READY_ALWAYS);
+        wait_quiet();
+      end
 
       // Table writes accepted while tl_msg is stalled and events are blocked
       set_pattern(msg_pattern, READY_NEVER);
@@ -2625,6 +2746,7 @@ module msix_tb;
       int v3;
       int v4;
       int v5;
+      int v6;
 
       // Events that are dropped and counted
       set_control(0, 1'b1, 1'b0);
@@ -2769,6 +2891,41 @@ module msix_tb;
       wait_quiet();
       read_pba(41);
       wait_quiet();
+      check_counters("after the masked vector with bad parity");
+
+      // Every byte enable alone on an injected write, and every byte enable
+      // missing from a write over a bad group
+      v6 = vector_index(42, 1);
+      set_control(42, 1'b1, 1'b0);
+      program_vector(v6, 1'b1);
+      wait_quiet();
+      for (int qword = 0; qword < 2; qword++)
+        for (int j = 0; j < 8; j++) begin
+          ring_write(REG_PARITY_INJECT, 32'h1);
+          parity_write(v6, qword, 8'(1 << j));
+          read_table(v6, qword);
+          parity_write(v6, qword, 8'hFF);
+          read_table(v6, qword);
+          wait_quiet();
+        end
+      // Byte 4 belongs to both address groups, so the injected write leaves
+      // it out to spoil only the group under test
+      for (int group = 0; group < 3; group++) begin
+        logic [7:0] group_bytes;
+        logic [7:0] spoil_bytes;
+        group_bytes = (group == 1) ? 8'hF0 : 8'h1F;
+        spoil_bytes = (group == 0) ? 8'h0F : (group == 1) ? 8'hE0 : 8'h1F;
+        for (int j = 0; j < 8; j++)
+          if (group_bytes[j]) begin
+            ring_write(REG_PARITY_INJECT, 32'h1);
+            parity_write(v6, group / 2, spoil_bytes);
+            parity_write(v6, group / 2, group_bytes & ~8'(1 << j));
+            read_table(v6, group / 2);
+            parity_write(v6, group / 2, 8'hFF);
+            read_table(v6, group / 2);
+            wait_quiet();
+          end
+      end
       check_counters("at the end of the error run");
     endtask
 
@@ -2915,6 +3072,33 @@ module msix_tb;
       if (rate < 1.0 - share - writes - 4.0 / window)
         fail($sformatf("mixed run gave %0.3f messages per cycle, expected %0.3f (request share %0.3f)", rate,
                        1.0 - share, share));
+      check_counters("after the mixed window");
+
+      // Table writes back to back against one engine's events into the same
+      // bank, so that the slot after each write is offered to that engine
+      // alone and an event granted there would meet the write-back
+      for (int e = 0; e < 16; e++)
+        for (int bank = 0; bank < 4; bank++) begin
+          int bank_vectors[$];
+          foreach (shared_pool[i])
+            if (shared_pool[i] % 4 == bank)
+              bank_vectors.push_back(shared_pool[i]);
+          stop_generators();
+          engine_pool[e] = bank_vectors;
+          generators(e, e);
+          repeat (60) begin
+            @(posedge clk);
+            if (tl_queue.size() < 2) begin
+              v = bank_vectors[$urandom_range(bank_vectors.size() - 1)];
+              if ($urandom_range(1))
+                write_data(v, m_data[v], m_mask[v]);
+              else
+                write_address(v, {m_addr[v], 2'b00});
+            end
+          end
+        end
+      stop_generators();
+      wait_quiet();
       check_counters("at the end of the mixed run");
     endtask
 
@@ -3029,6 +3213,42 @@ module msix_tb;
           program_pool();
           wait_quiet();
         end
+      // Accesses that arrive while the core is in reset, with the client idle
+      for (int round = 0; round < 4; round++) begin
+        int  ids[$];
+        real length;
+        length = RESET_MIN_NS + 0.1 + round * 60.0;
+        start_background(0);
+        cycles(40 + $urandom_range(60));
+        fork
+          pulse_core_reset(length);
+          begin
+            realtime fall;
+            bit      answered;
+            fall = $realtime;
+            #(3.0 * RING_PERIOD_NS + $urandom_range(500) / 100.0);
+            while ($realtime < fall + length - 10.0 * RING_PERIOD_NS) begin
+              ids.push_back(ring_start(($urandom_range(1) ? RING_WRITE : RING_READ), 8'($urandom_range(6)), $urandom));
+              ring_wait(ids[$], answered);
+            end
+
+            // The last one arrives in the final ring_clk cycle of the reset,
+            // so the core would serve it after its own reset has ended
+            #(fall + length - RING_PERIOD_NS - 0.5 - $realtime);
+            ids.push_back(ring_start(($urandom_range(1) ? RING_WRITE : RING_READ), 8'($urandom_range(6)), $urandom));
+          end
+        join
+        foreach (ids[i])
+          judge_core_hit(ids[i], 32'd0, $sformatf("ring access %0d into a core reset of %0.1f ns", i, length));
+        wait_core_ready();
+        cycles(20);
+        stop_background();
+        wait_quiet();
+        check_counters($sformatf("after a core reset of %0.1f ns", length));
+        program_pool();
+        wait_quiet();
+      end
+
       start_background(0);
       cycles(300);
       stop_background();
@@ -3278,7 +3498,7 @@ module msix_tb;
         "workload":    cycle_limit = 40000;
         "latency":     cycle_limit = 40000;
         "single_bank": cycle_limit = 40000;
-        "table":       cycle_limit = 60000;
+        "table":       cycle_limit = 120000;
         "mask":        cycle_limit = 80000;
         "stall":       cycle_limit = 80000;
         "errors":      cycle_limit = 40000;
