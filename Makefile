@@ -13,7 +13,7 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 
 include flow/flow.mk
 
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: check lint-rtl test-model test-own bench early model signoff clean
 

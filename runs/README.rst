@@ -61,3 +61,4 @@ Records:
 * ``synthesis_s1.rst``: trial synthesis and the choice of queue depth.
 * ``placement_p1.rst``: first placement of the three levels.
 * ``bench_b1.rst``: first runs of the testbench on the RTL.
+* ``mutants_m1.rst``: mutants caught before and after sharper tests, and coverage.
