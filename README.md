@@ -28,8 +28,8 @@ clock tree, routing and the full sign-off runs are still open.
 | Throughput | 1.0 message per cycle | 1.000 (`+test=workload`) | B1, 1789f51 |
 | Uncontended latency | <= 13 cycles | 10 (`+test=latency`) | B1, 1789f51 |
 | One message per cycle into one bank at depths 8 and 20 | 1.0 | 1.000 at both depths | B1, 1789f51 |
-| Mutants caught (bars 26 of 30, 14 of 20 in control) | every level | top 27 and 20, bank 30 and 18, front end 27 and 19 | M1, commit after 390d4d1 |
-| Coverage (bar 90%) | lines and branches | 99.65% lines, 99.00% branches at the top | M1 |
+| Mutants caught (bars 26 of 30, 14 of 20 in control) | every level | top 27 and 20, bank 30 and 18, front end 27 and 19 | M1, 5807735 |
+| Coverage (bar 90%) | lines and branches | 99.65% lines, 99.00% branches at the top | M1, 5807735 |
 | Uncertainty | 33 ps setup, 8 ps hold | in the constraints of every level and mode | early sign-off in CI |
 | Port budgets | events 600 ps, transaction layer 450 ps, ring 4 ns | in the top's constraints | early sign-off in CI |
 | SLVT share | <= 35% of cells | 0% | P1, a41c6fc |
