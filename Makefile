@@ -57,3 +57,45 @@ early: $(BUILD_DIR)/msix_bank/5_dplace.odb $(BUILD_DIR)/msix_frontend/1_synth.v 
 
 clean:
 	rm -rf $(BUILD_DIR)/*
+
+# ----------------------------------------------------------------------------
+# Flat timing across the levels
+# ----------------------------------------------------------------------------
+# Every level's netlist and parasitics from one stage, then one sta session
+# for each mode and corner on the top linked flat.
+STA              ?= sta
+FLAT_STAGE       ?= 5_dplace
+FLAT_MODES       := func shift
+FLAT_CORNERS     := SS FF
+FLAT_DIR         := $(BUILD_DIR)/flat/$(FLAT_STAGE)
+FLAT_VIEWS       := $(foreach level,$(FLOW_LEVELS),$(FLAT_DIR)/$(level).spef)
+
+ifeq ($(FLAT_STAGE),6_final)
+# The final stage writes each level's netlist and extracted parasitics.
+$(FLAT_DIR)/%.spef: $(BUILD_DIR)/%/6_final.odb
+	@mkdir -p $(FLAT_DIR)/logs
+	ln -sf $(abspath $(BUILD_DIR)/$*/6_final.v) $(FLAT_DIR)/$*.v
+	ln -sf $(abspath $(BUILD_DIR)/$*/6_final.spef) $@
+else
+# Earlier stages are estimated from placement in each level's own session.
+$(FLAT_DIR)/stamps/views.sha: FLOW_STAMP_INPUTS = $(call flow_settings,msix_top) flow/scripts/flat_parasitics.tcl
+
+$(FLAT_DIR)/%.spef: $(BUILD_DIR)/%/$(FLAT_STAGE).odb $(FLAT_DIR)/stamps/views.sha
+	@mkdir -p $(FLAT_DIR)/logs
+	$(call flow_env,$*) FLAT_STAGE=$(FLAT_STAGE) $(OPENROAD) -exit -no_init flow/scripts/flat_parasitics.tcl \
+	  > $(FLAT_DIR)/logs/$*.log 2>&1 || { tail -40 $(FLAT_DIR)/logs/$*.log; exit 1; }
+endif
+
+.PHONY: flat-timing
+flat-timing: $(FLAT_VIEWS)
+	@mkdir -p $(FLAT_DIR)/logs
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    log=$(FLAT_DIR)/logs/flat_$${mode}_$$corner.log; \
+	    FLAT_STAGE=$(FLAT_STAGE) FLAT_MODE=$$mode FLAT_CORNER=$$corner BUILD_DIR=$(BUILD_DIR) \
+	      $(STA) -no_init -threads 4 -exit flow/flat_timing.tcl > $$log 2>&1 || status=1; \
+	    echo "$$mode $$corner: $$(tail -n 1 $$log)"; \
+	  done; \
+	done; \
+	exit $$status

@@ -62,3 +62,4 @@ Records:
 * ``placement_p1.rst``: first placement of the three levels.
 * ``bench_b1.rst``: first runs of the testbench on the RTL.
 * ``mutants_m1.rst``: mutants caught before and after sharper tests, and coverage.
+* ``flat_f1.rst``: flat timing across the levels after placement.
