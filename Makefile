@@ -99,3 +99,16 @@ flat-timing: $(FLAT_VIEWS)
 	  done; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain of the flat netlist
+# ----------------------------------------------------------------------------
+SCAN_STAGE ?= 5_dplace
+
+.PHONY: scan scan-cut
+scan: $(foreach level,$(FLOW_LEVELS),$(BUILD_DIR)/$(level)/$(SCAN_STAGE).odb)
+	BUILD_DIR=$(BUILD_DIR) tests/scan/run.sh --stage $(SCAN_STAGE)
+
+# A copy with one chain cut must fail
+scan-cut: $(foreach level,$(FLOW_LEVELS),$(BUILD_DIR)/$(level)/5_dplace.odb)
+	! BUILD_DIR=$(BUILD_DIR) tests/scan/run.sh --cut-chain

@@ -63,3 +63,4 @@ Records:
 * ``bench_b1.rst``: first runs of the testbench on the RTL.
 * ``mutants_m1.rst``: mutants caught before and after sharper tests, and coverage.
 * ``flat_f1.rst``: flat timing across the levels after placement.
+* ``scan_c1.rst``: scan shift through every chain of the placed levels.
