@@ -26,7 +26,7 @@ clock tree, routing and the full sign-off runs are still open.
 | Core clock at SS, 0.63 V, 100 C | 1.111 ns | placed, ideal clocks: WNS +32.3 ps bank, +10.5 ps front end, +185.0 ps top | P1, a41c6fc |
 | Placed timing within 5% of the period | WNS >= -55 ps | met at every level | P1, a41c6fc |
 | Flat boundary paths after placement | setup met, budgets 300/478/778 ps | setup +68.9 ps at func SS; hold -9.8 ps at FF on ports into the front end (not yet repaired) | F1, f81d2f7 |
-| Scan chains | at most about 1,200 flops, within one partition and domain | 24 chains, longest 1,034, all shift | C1, see runs |
+| Scan chains | at most about 1,200 flops, within one partition and domain | 24 chains, longest 1,034, all shift | C1, 7e7e79a |
 | Throughput | 1.0 message per cycle | 1.000 (`+test=workload`) | B1, 1789f51 |
 | Uncontended latency | <= 13 cycles | 10 (`+test=latency`) | B1, 1789f51 |
 | One message per cycle into one bank at depths 8 and 20 | 1.0 | 1.000 at both depths | B1, 1789f51 |
