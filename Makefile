@@ -15,7 +15,7 @@ include flow/flow.mk
 
 BENCH_CHECKS ?= lock,design,bench,mutants
 
-.PHONY: check lint-rtl test-model test-own bench early model signoff clean
+.PHONY: check test-model test-own bench early model clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -112,3 +112,20 @@ scan: $(foreach level,$(FLOW_LEVELS),$(BUILD_DIR)/$(level)/$(SCAN_STAGE).odb)
 # A copy with one chain cut must fail
 scan-cut: $(foreach level,$(FLOW_LEVELS),$(BUILD_DIR)/$(level)/5_dplace.odb)
 	! BUILD_DIR=$(BUILD_DIR) tests/scan/run.sh --cut-chain
+
+# ----------------------------------------------------------------------------
+# Full sign-off of every level, with the project's own checks
+# ----------------------------------------------------------------------------
+# Hours long and outside CI. Every level is built to GDS, the sign-off command
+# runs in full on each, then the scan flush, the flat timing and the
+# four-state run follow on the final netlists.
+.PHONY: signoff
+signoff: gds
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --out $(BUILD_DIR)/signoff/$$level.full || status=1; \
+	done; \
+	$(MAKE) scan SCAN_STAGE=6_final || status=1; \
+	$(MAKE) flat-timing FLAT_STAGE=6_final || status=1; \
+	$(MAKE) -C tests four_state BUILD_DIR=$(abspath $(BUILD_DIR))/tests || status=1; \
+	exit $$status

@@ -7,6 +7,7 @@ PARTITION_LEVELS := msix_bank msix_frontend
 BUILD_DIR        ?= build
 OPENROAD         ?= openroad
 YOSYS            ?= yosys
+KLAYOUT          ?= klayout
 
 FLOW_CORNERS     := SS TT FF
 
@@ -34,6 +35,14 @@ gplace_inputs     = $(call flow_settings,$(1)) $(call flow_constraints,$(1)) flo
 dplace_inputs     = $(call flow_settings,$(1)) $(call flow_constraints,$(1)) flow/scripts/dplace.tcl \
                     flow/scripts/image.py
 views_inputs      = $(call flow_settings,$(1)) $(call flow_constraints,$(1)) flow/scripts/views.tcl
+cts_inputs        = $(call flow_settings,$(1)) $(call flow_constraints,$(1)) flow/scripts/cts.tcl \
+                    flow/scripts/cts_repair.tcl flow/scripts/shift_repair.tcl
+grt_inputs        = $(call flow_settings,$(1)) $(call flow_constraints,$(1)) flow/scripts/grt.tcl \
+                    flow/scripts/shift_repair.tcl
+drt_inputs        = $(call flow_settings,$(1)) flow/scripts/drt.tcl
+final_inputs      = $(call flow_settings,$(1)) $(call flow_constraints,$(1)) flow/scripts/final.tcl \
+                    flow/scripts/report.tcl flow/scripts/image.py
+gds_inputs        = $(call flow_settings,$(1)) flow/scripts/gds.py
 
 .PHONY: flow-stamp-force
 flow-stamp-force:
@@ -56,6 +65,19 @@ flow_image        = $(call flow_env,$(1)) $(OPENROAD) -python -exit flow/scripts
                     $(BUILD_DIR)/$(1)/$(2).odb $(BUILD_DIR)/$(1)/$(2).png \
                     > $(BUILD_DIR)/$(1)/logs/$(2)_image.log 2>&1 || { tail -40 $(BUILD_DIR)/$(1)/logs/$(2)_image.log; exit 1; }
 
+# The final reports load one mode and one corner in each session.
+flow_report       = $(foreach mode,func shift,$(foreach corner,$(FLOW_CORNERS),\
+                    FLOW_MODE=$(mode) FLOW_CORNER=$(corner) $(call flow_tcl,$(1),report,6_report_$(mode)_$(corner)) &&)) true
+
+# The final stage lists the LEF and GDS files that the stream needs, one line
+# each, so that they follow the settings.
+flow_gds          = $(KLAYOUT) -zz -rd design=$(1) -rd def_file=$(BUILD_DIR)/$(1)/6_final.def \
+                    -rd tech_file=$$(sed -n 1p $(BUILD_DIR)/$(1)/6_final.streams) \
+                    -rd lef_files="$$(sed -n 2p $(BUILD_DIR)/$(1)/6_final.streams)" \
+                    -rd gds_files="$$(sed -n 3p $(BUILD_DIR)/$(1)/6_final.streams)" \
+                    -rd out_file=$(BUILD_DIR)/$(1)/6_final.gds -r flow/scripts/gds.py \
+                    > $(BUILD_DIR)/$(1)/logs/6_gds.log 2>&1 || { tail -40 $(BUILD_DIR)/$(1)/logs/6_gds.log; exit 1; }
+
 # Unmatched names in the constraints are warnings to OpenSTA; here they stop the
 # stage, because a constraint that matches nothing constrains nothing.
 flow_sdc_clean    = ! grep -H -E '\[WARNING STA-[0-9]+\].*(not found|matched nothing|no .* matched)' \
@@ -71,6 +93,11 @@ $(BUILD_DIR)/$(1)/stamps/pdn.sha:       FLOW_STAMP_INPUTS = $$(call pdn_inputs,$
 $(BUILD_DIR)/$(1)/stamps/gplace.sha:    FLOW_STAMP_INPUTS = $$(call gplace_inputs,$(1))
 $(BUILD_DIR)/$(1)/stamps/dplace.sha:    FLOW_STAMP_INPUTS = $$(call dplace_inputs,$(1))
 $(BUILD_DIR)/$(1)/stamps/views.sha:     FLOW_STAMP_INPUTS = $$(call views_inputs,$(1))
+$(BUILD_DIR)/$(1)/stamps/cts.sha:       FLOW_STAMP_INPUTS = $$(call cts_inputs,$(1))
+$(BUILD_DIR)/$(1)/stamps/grt.sha:       FLOW_STAMP_INPUTS = $$(call grt_inputs,$(1))
+$(BUILD_DIR)/$(1)/stamps/drt.sha:       FLOW_STAMP_INPUTS = $$(call drt_inputs,$(1))
+$(BUILD_DIR)/$(1)/stamps/final.sha:     FLOW_STAMP_INPUTS = $$(call final_inputs,$(1))
+$(BUILD_DIR)/$(1)/stamps/gds.sha:       FLOW_STAMP_INPUTS = $$(call gds_inputs,$(1))
 
 $(BUILD_DIR)/$(1)/1_synth.v: $(BUILD_DIR)/$(1)/stamps/synth.sha
 	@mkdir -p $(BUILD_DIR)/$(1)/logs
@@ -105,13 +132,43 @@ $(BUILD_DIR)/$(1)/views/$(1).lef: $(BUILD_DIR)/$(1)/5_dplace.odb $(BUILD_DIR)/$(
 	@mkdir -p $(BUILD_DIR)/$(1)/views
 	$$(foreach corner,$(FLOW_CORNERS),FLOW_CORNER=$$(corner) $$(call flow_tcl,$(1),views,6_views_$$(corner)) &&) true
 
+# Clock tree, then functional repair, then the scan enable and shift hold
+$(BUILD_DIR)/$(1)/6_1_cts.odb: $(BUILD_DIR)/$(1)/5_dplace.odb $(BUILD_DIR)/$(1)/stamps/cts.sha
+	$$(call flow_tcl,$(1),cts,6_1_1_tree)
+	$$(call flow_tcl,$(1),cts_repair,6_1_2_repair)
+	$$(call flow_sdc_clean,$(1),6_1_2_repair)
+	STAGE_IN=6_1_2_repair STAGE_OUT=6_1_cts STAGE_PARASITICS=placement \
+	  $$(call flow_tcl,$(1),shift_repair,6_1_3_shift)
+
+$(BUILD_DIR)/$(1)/6_2_grt.odb: $(BUILD_DIR)/$(1)/6_1_cts.odb $(BUILD_DIR)/$(1)/stamps/grt.sha
+	$$(call flow_tcl,$(1),grt,6_2_1_grt)
+	STAGE_IN=6_2_1_grt STAGE_OUT=6_2_grt STAGE_PARASITICS=global_routing \
+	  $$(call flow_tcl,$(1),shift_repair,6_2_2_shift)
+
+$(BUILD_DIR)/$(1)/6_3_drt.odb: $(BUILD_DIR)/$(1)/6_2_grt.odb $(BUILD_DIR)/$(1)/stamps/drt.sha
+	$$(call flow_tcl,$(1),drt,6_3_drt)
+
+$(BUILD_DIR)/$(1)/6_final.odb: $(BUILD_DIR)/$(1)/6_3_drt.odb $(BUILD_DIR)/$(1)/stamps/final.sha
+	$$(call flow_tcl,$(1),final,6_4_final)
+	$$(call flow_report,$(1))
+	$$(call flow_image,$(1),6_final)
+
+$(BUILD_DIR)/$(1)/6_final.gds: $(BUILD_DIR)/$(1)/6_final.odb $(BUILD_DIR)/$(1)/stamps/gds.sha $(3)
+	$$(call flow_gds,$(1))
+
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-gplace $(1)-dplace $(1)-views $(1)-check-gplace $(1)-check-floorplan
+.PHONY: $(1)-cts $(1)-grt $(1)-drt $(1)-final $(1)-gds
 $(1)-synth:     $(BUILD_DIR)/$(1)/1_synth.v
 $(1)-floorplan: $(BUILD_DIR)/$(1)/2_floorplan.odb
 $(1)-pdn:       $(BUILD_DIR)/$(1)/3_pdn.odb
 $(1)-gplace:    $(BUILD_DIR)/$(1)/4_gplace.odb
 $(1)-dplace:    $(BUILD_DIR)/$(1)/5_dplace.odb
 $(1)-views:     $(BUILD_DIR)/$(1)/views/$(1).lef
+$(1)-cts:       $(BUILD_DIR)/$(1)/6_1_cts.odb
+$(1)-grt:       $(BUILD_DIR)/$(1)/6_2_grt.odb
+$(1)-drt:       $(BUILD_DIR)/$(1)/6_3_drt.odb
+$(1)-final:     $(BUILD_DIR)/$(1)/6_final.odb
+$(1)-gds:       $(BUILD_DIR)/$(1)/6_final.gds
 
 # The floorplan and scan check, on the globally placed and on the legalized
 # database
@@ -124,18 +181,25 @@ endef
 
 # The top reads every partition's abstract and timing views.
 FLOW_TOP_VIEWS := $(foreach part,$(PARTITION_LEVELS),$(BUILD_DIR)/$(part)/views/$(part).lef)
+# and streams every partition's layout into its own.
+FLOW_TOP_GDS   := $(foreach part,$(PARTITION_LEVELS),$(BUILD_DIR)/$(part)/6_final.gds)
 
-$(foreach level,$(PARTITION_LEVELS),$(eval $(call flow_level,$(level),)))
-$(eval $(call flow_level,msix_top,$(FLOW_TOP_VIEWS)))
+$(foreach level,$(PARTITION_LEVELS),$(eval $(call flow_level,$(level),,)))
+$(eval $(call flow_level,msix_top,$(FLOW_TOP_VIEWS),$(FLOW_TOP_GDS)))
 
 # ----------------------------------------------------------------------------
 # Stages over all levels
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan pdn gplace dplace views check-floorplan
+.PHONY: synth floorplan pdn gplace dplace views cts grt drt final gds check-floorplan
 synth:           $(foreach level,$(FLOW_LEVELS),$(level)-synth)
 floorplan:       $(foreach level,$(FLOW_LEVELS),$(level)-floorplan)
 pdn:             $(foreach level,$(FLOW_LEVELS),$(level)-pdn)
 gplace:          $(foreach level,$(FLOW_LEVELS),$(level)-gplace)
 dplace:          $(foreach level,$(FLOW_LEVELS),$(level)-dplace)
 views:           $(foreach level,$(PARTITION_LEVELS),$(level)-views)
+cts:             $(foreach level,$(FLOW_LEVELS),$(level)-cts)
+grt:             $(foreach level,$(FLOW_LEVELS),$(level)-grt)
+drt:             $(foreach level,$(FLOW_LEVELS),$(level)-drt)
+final:           $(foreach level,$(FLOW_LEVELS),$(level)-final)
+gds:             $(foreach level,$(FLOW_LEVELS),$(level)-gds)
 check-floorplan: $(foreach level,$(FLOW_LEVELS),$(level)-check-floorplan)

@@ -12,29 +12,6 @@ set block   [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
 
-# Repair buffers join no group, so the legalizer would push those that stand
-# in the ECO fence out of it, away from the gates they serve.
-proc adopt_fence_cells {} {
-  global block
-  set adopted 0
-  foreach region [$block getRegions] {
-    set group [lindex [$region getGroups] 0]
-    foreach box [$region getBoundaries] {
-      foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
-          continue
-        }
-        lassign [$inst getLocation] x y
-        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-          $group addInst $inst
-          incr adopted
-        }
-      }
-    }
-  }
-  puts "Fence: $adopted repair cells adopted"
-}
-
 # ----------------------------------------------------------------------------
 # Legalize and repair setup
 # ----------------------------------------------------------------------------

@@ -59,3 +59,90 @@ proc set_flow_dont_use {} {
     }
   }
 }
+
+# ----------------------------------------------------------------------------
+# Stages after placement
+# ----------------------------------------------------------------------------
+# Repair and reports load several corners in one session, each with its own
+# Liberty. The SRAM views are typical only and serve every corner.
+proc read_corner_views {corners} {
+  global liberty macro_liberty platform_dir
+  source $platform_dir/liberty_suppressions.tcl
+
+  # The fast RVT Liberty has a few arcs more than the slow one (STA-1111),
+  # and the SRAM views are read once for each corner (STA-1140). Neither
+  # touches the constraints, whose unmatched names stop the stage.
+  suppress_message STA 1111
+  suppress_message STA 1140
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat $liberty($corner) $macro_liberty] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Once the tree is built, the constraints propagate the clock and count the
+# port budgets from the registers' mean clock arrival. The reference register
+# is chosen while the constraints are read, so the parasitics come first:
+# without them a late register was chosen and port hold read 60 ps too good.
+proc read_routed_stage {odb corners mode parasitics} {
+  global level
+  read_db $odb
+  read_corner_views $corners
+  set_flow_rc
+  if {$parasitics eq "placement" || $parasitics eq "global_routing"} {
+    estimate_parasitics -$parasitics
+  } else {
+    read_spef $parasitics
+  }
+  set ::clock_tree_built 1
+  read_sdc constraints/$level/$mode.sdc
+}
+
+# Repair and clock buffers join no group, so the legalizer would push those
+# that stand in the ECO fence out of it, away from the gates they serve.
+proc adopt_fence_cells {} {
+  set block   [ord::get_db_block]
+  set adopted 0
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    foreach box [$region getBoundaries] {
+      foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $group addInst $inst
+          incr adopted
+        }
+      }
+    }
+  }
+  puts "Fence: $adopted repair cells adopted"
+}
+
+proc clock_gate_master {name} {
+  global clock_gate_cells
+  foreach pattern $clock_gate_cells {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc set_flow_rc {} {
+  global rc_script clock_wire_layer
+  source $rc_script
+  set_wire_rc -clock -layer $clock_wire_layer
+}
+
+proc report_stage_slack {label corners} {
+  foreach corner $corners {
+    puts [format "%-10s %-3s setup WNS %8.1f TNS %9.1f   hold WNS %8.1f TNS %9.1f (ps)" $label $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+}

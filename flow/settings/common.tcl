@@ -73,3 +73,53 @@ set sync_first_stage  *first_stage*
 # Parasitic estimates
 # ----------------------------------------------------------------------------
 set rc_script         $platform_dir/setRC.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Clock buffers come from LVT, the Vt of the flops. The tree is built against
+# the slow corner's slew, so that the clock pins stay under the typical limit
+# of 60 ps with room. The tree's wires are estimated on M5, where they run.
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_slew_max    60
+set clock_wire_layer  M5
+set sram_clock_pins   {clk wclk rclk}
+set clock_gate_cells  {ICG*}
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_clock_stages 2
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Setup is repaired at the slow corner and hold at the fast one, in one
+# session with both loaded. The hold margin covers the difference between
+# estimated and extracted parasitics and the flat timing at the top, which
+# read hold inside a partition a few picoseconds worse.
+set repair_corners    {SS FF}
+set report_corners    {SS TT FF}
+set setup_margin      10
+set hold_margin       8
+set hold_buffer_percent 40
+
+# ----------------------------------------------------------------------------
+# Routing and finishing
+# ----------------------------------------------------------------------------
+set min_layer         M2
+set min_clock_layer   M4
+set antenna_rounds    3
+set route_rounds      64
+# The filler keeps the implant of its neighbours, so every Vt has its own.
+set fill_cells        {}
+foreach vt $vt_tags {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt
+  }
+}
+set rcx_rules         $platform_dir/rcx_patterns.rules
+set klayout_tech      $platform_dir/KLayout/asap7.lyt
+set cell_gds          {}
+foreach vt $vt_tags {
+  lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}

@@ -1,0 +1,144 @@
+# ============================================================================
+# cts.tcl : clock tree and SRAM clock pins
+# ============================================================================
+
+source flow/scripts/load.tcl
+
+read_db $build/5_dplace.odb
+read_corner_views $repair_corners
+read_sdc constraints/$level/func.sdc
+set_flow_rc
+set_flow_dont_use
+
+set block   [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+# The tree builder gives macros a tree of their own, which clocked SRAMs well
+# ahead of the flops. Their clock pins are taken off the net here and hung on
+# the nearest leaf of the register tree once it is built.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [lsearch -exact $sram_clock_pins [[$iterm getMTerm] getName]] < 0} {
+      continue
+    }
+    lappend sram_clocks [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "SRAM clock pins off the tree: [llength $sram_clocks]"
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+set_max_transition -clock_path $clock_slew_max [all_clocks]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins onto the register tree
+# ----------------------------------------------------------------------------
+# The candidates are the buffers reached from the clock net through buffers
+# only, so that no SRAM lands behind a clock gate, and that drive registers or
+# clock gates. Those that drive flops alone stand in one spot of the bank.
+proc tree_leaf_drivers {net_name} {
+  set block [ord::get_db_block]
+  set leaves {}
+  set nets [list [$block findNet $net_name]]
+  while {[llength $nets] > 0} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set next [[$inst findITerm Y] getNet]
+      if {$next eq "NULL"} {
+        continue
+      }
+      lappend nets $next
+      foreach load [$next getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+          lappend leaves $inst
+          break
+        }
+      }
+    }
+  }
+  return [lsort -unique $leaves]
+}
+
+# Each SRAM gets a short chain of buffers beside its clock pin, driven from
+# the nearest leaf. The leaves that feed clock gates arrive a gate and a
+# subtree ahead of the flops; the chain brings the SRAM to within about
+# sram_clock_lead of the flops, so that its 50 ps of input hold costs few
+# buffers while its read path keeps the same lead.
+set dbu [$block getDbUnitsPerMicron]
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+foreach entry $sram_clocks {
+  set net_name [lindex $entry 1]
+  if {![info exists leaves($net_name)]} {
+    set leaves($net_name) [tree_leaf_drivers $net_name]
+  }
+}
+foreach entry $sram_clocks {
+  lassign $entry iterm net_name
+  set sram [$iterm getInst]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves($net_name) {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of the $net_name tree for [$sram getName]"
+  }
+
+  # The chain stands on the channel side of the pin, clear of the halo.
+  set sram_box [$sram getBBox]
+  set offset   [expr {round(($macro_halo + 1.0) * $dbu)}]
+  if {$pin_x - [$sram_box xMin] < [$sram_box xMax] - $pin_x} {
+    set x [expr {[$sram_box xMin] - $offset - [$sram_buffer_master getWidth]}]
+  } else {
+    set x [expr {[$sram_box xMax] + $offset}]
+  }
+  set name   sramclk_[regsub -all {[^A-Za-z0-9]+} "[$sram getName]_[[$iterm getMTerm] getName]" _]
+  set driver [[$best findITerm Y] getNet]
+  for {set stage 0} {$stage < $sram_clock_stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $sram_buffer_master ${name}_$stage]
+    set net    [odb::dbNet_create $block ${name}_net_$stage]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $driver
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    set driver $net
+  }
+  $iterm connect $driver
+  puts [format "SRAM %s/%s on %s through %d buffers, %.1f um from the leaf" [$sram getName] \
+    [[$iterm getMTerm] getName] [[[$best findITerm Y] getNet] getName] $sram_clock_stages \
+    [expr {$best_distance / double($dbu)}]]
+}
+global_connect
+
+adopt_fence_cells
+detailed_placement
+
+write_db $build/6_1_1_tree.odb

@@ -1,0 +1,50 @@
+# ============================================================================
+# shift_repair.tcl : scan enable buffering and hold in shift mode
+# ============================================================================
+
+source flow/scripts/load.tcl
+
+# The stage runs after the functional repair of the clock tree and of global
+# routing, on that stage's parasitics.
+set stage_in   $::env(STAGE_IN)
+set stage_out  $::env(STAGE_OUT)
+set parasitics $::env(STAGE_PARASITICS)
+
+read_routed_stage $build/$stage_in.odb $repair_corners shift $parasitics
+set_flow_dont_use
+if {$parasitics eq "global_routing"} {
+  set ::env(MIN_ROUTING_LAYER)     $min_layer
+  set ::env(MIN_CLK_ROUTING_LAYER) $min_clock_layer
+  set ::env(MAX_ROUTING_LAYER)     $max_layer
+  source $platform_dir/fastroute.tcl
+}
+
+estimate_parasitics -$parasitics
+report_stage_slack shift $repair_corners
+if {$parasitics eq "global_routing"} {
+  global_route -start_incremental
+}
+
+# The scan enable is held by case analysis in both modes, which hides its
+# fanout of every flop from repair. It also stays free for hold repair: held
+# at 1 on the clock gates' SE pins, it passes no clock edge in OpenSTA, which
+# leaves every gated flop untimed, while sign-off times them.
+unset_case_analysis [get_ports scan_en]
+repair_design
+
+# Shift paths are chain hops, timed at 100 MHz, so only hold is repaired; a
+# buffer goes on the scan input alone and leaves the functional paths as
+# they are.
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+adopt_fence_cells
+detailed_placement
+check_placement -verbose
+if {$parasitics eq "global_routing"} {
+  global_route -end_incremental
+}
+global_connect
+
+estimate_parasitics -$parasitics
+report_stage_slack shift $repair_corners
+
+write_db $build/$stage_out.odb
