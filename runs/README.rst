@@ -55,6 +55,28 @@ estimates.
      - not routed
      - 905.4
      - 13.6% of own rows
+   * - R1
+     - 9a8bd38, by hand
+     - msix_bank
+     - routed, GDS
+     - +8.2
+     - 0
+     - -63.7 shift, +3.5 func
+     - 0
+     - 0 router violations; KLayout DRC not run
+     - 2,881.2
+     - 57.2%
+   * - R1
+     - 9a8bd38
+     - msix_frontend
+     - global route, stopped
+     - -39.9
+     - n/a
+     - +8.1 after the tree
+     - 0
+     - not routed
+     - n/a
+     - n/a
 
 Records:
 
@@ -64,3 +86,4 @@ Records:
 * ``mutants_m1.rst``: mutants caught before and after sharper tests, and coverage.
 * ``flat_f1.rst``: flat timing across the levels after placement.
 * ``scan_c1.rst``: scan shift through every chain of the placed levels.
+* ``route_r1.rst``: first routed bank and its sign-off run; the front end's first global route.
