@@ -15,6 +15,42 @@ set reports $build/reports
 file mkdir $reports
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every port but the clock gets a buffer of its own at the pin. buffer_ports
+# passes over inputs under case analysis (scan_in, scan_en), so each port is
+# buffered by insert_buffer. The nets between port and buffer are dont_touch,
+# because timing repair would otherwise take an input's buffer out and hang
+# its loads on the port. A dont_touch buffer instead stops hold repair
+# (RSZ-3009), which finds no load to buffer behind an input port.
+set port_buffer_cell BUFx2_ASAP7_75t_L
+set buffered_ports   {}
+foreach port [all_inputs -no_clocks] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [[$bterm getNet] getName]] \
+    -buffer_name portbuf_in_ -net_name portbuf_in_net_
+  lappend buffered_ports $bterm
+}
+foreach port [all_outputs] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  insert_buffer -buffer_cell $port_buffer_cell -load_pins $port \
+    -buffer_name portbuf_out_ -net_name portbuf_out_net_
+  lappend buffered_ports $bterm
+}
+foreach bterm $buffered_ports {
+  [$bterm getNet] setDoNotTouch 1
+}
+puts "Port buffers: [llength $buffered_ports]"
+adopt_fence_cells
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins off the tree
 # ----------------------------------------------------------------------------
 # The tree builder gives macros a tree of their own, which clocked SRAMs well
