@@ -77,6 +77,17 @@ estimates.
      - not routed
      - n/a
      - n/a
+   * - R2
+     - 4d57d2d
+     - msix_bank
+     - routed, GDS
+     - +7.0
+     - 0
+     - -0.3 func FF, +11.3 shift SS
+     - 0
+     - 0 router violations; KLayout DRC not run
+     - 2,868.1
+     - n/a
 
 Records:
 

@@ -18,10 +18,12 @@ an event front end (`msix_frontend`, one two-port SRAM) and an L-shaped top
 ## Targets and results
 
 Each figure names the run and commit that made it (records in `runs/`).
-Nothing is signed off yet. The bank has been routed to GDS once and passed
-every timing, layout and logic check of the sign-off command but shift-mode
-hold (-63.7 ps at 4 endpoints) and port buffers (11 ports); the front end
-stopped in global routing with -39.9 ps of setup; the top is placed only.
+Nothing is signed off yet. The bank is routed to GDS and passes every
+timing, layout and logic check of the sign-off command but two slew misses
+on one SRAM address net (340 ps against 320) and one hold endpoint at FF
+(-0.3 ps); DRC, LVS and gate-level simulation were not run on it. The front
+end stopped in global routing with -39.9 ps of setup, and the top is placed
+only.
 
 | Target | Goal | Result | Run, commit |
 |---|---|---|---|
@@ -41,7 +43,7 @@ stopped in global routing with -39.9 ps of setup; the top is placed only.
 | Channels between partitions | <= 10 um | 4.99, 9.98 and 4.99 um | P1, a41c6fc |
 | Static IR drop | 1.5% per partition, 1.5% top | bank 0.31%, fed from every strap (feed points at the M6 crossings not yet set) | R1, 9a8bd38 |
 | Routing layers | partitions M1-M5, top M1-M7 | bank routed on M1-M5, checked by the sign-off command | R1, 9a8bd38 |
-| Routed bank, func mode | setup and hold met at SS, TT, FF | setup +8.2 ps at SS, hold +3.5 ps at FF; shift hold -63.7 ps | R1, 9a8bd38 |
+| Routed bank | setup and hold met at SS, TT, FF in both modes | setup +7.0 ps at SS; hold -0.3 ps at FF (1 endpoint); shift hold +11.3 ps at SS; 2 slew misses | R2, 4d57d2d |
 | Size (estimate) | about 110,000 cells, 33 SRAMs | 69,083 cells synthesized, 33 SRAMs; bank 13,005 at depth 20 | S1, 0345f0e |
 | ECO revision | one message when a replay and an event meet | not started | open |
 
