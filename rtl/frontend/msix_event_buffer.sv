@@ -39,8 +39,8 @@ module msix_event_buffer
   //
   // The counts are thermometer codes (bit i set while more than i entries
   // are counted). The registers leave out the push of the last edge, which
-  // is added through pushed, so the link's late valid reaches only the entry
-  // gates, the write pointer and a few single flops.
+  // is added through pushed, so the link's late valid reaches only the write
+  // pointer and a few single flops.
   logic       push;
   logic       pushed;
   logic [2:0] write_pointer;
@@ -70,9 +70,15 @@ module msix_event_buffer
     logic        is_pf_q;
     logic        bank_high;
 
+    // The slot at the write pointer is free whenever evt_ready is set, so it
+    // loads the link's fields in every such cycle, whether or not evt_valid
+    // is set, and the gate's enable comes from flops only. A gate enabled by
+    // the link's valid missed setup by 7 ps after the clock tree (slow
+    // corner): the valid arrives at 70% of the cycle and the gate's clock
+    // pin sits about 110 ps ahead of the flops in the tree.
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (push && write_pointer == 3'(slot)),
+      .enable      (evt_ready && write_pointer == 3'(slot)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
