@@ -13,7 +13,7 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 
 include flow/flow.mk
 
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: check test-model test-own bench early model clean
 
@@ -114,18 +114,37 @@ scan-cut: $(foreach level,$(FLOW_LEVELS),$(BUILD_DIR)/$(level)/5_dplace.odb)
 	! BUILD_DIR=$(BUILD_DIR) tests/scan/run.sh --cut-chain
 
 # ----------------------------------------------------------------------------
+# Targets that the sign-off command does not measure
+# ----------------------------------------------------------------------------
+# Utilization at RTL freeze, plain channels and the SLVT share on every
+# level's database. Each of them, and the skew warning of the flat timing,
+# must fail on its bad copy in targets-bad, which needs the placed top and
+# its flat timing inputs.
+TARGETS_STAGE ?= 6_final
+
+.PHONY: targets targets-bad
+targets:
+	$(OPENROAD) -python -exit flow/checks/targets.py \
+	  $(foreach level,$(FLOW_LEVELS),$(BUILD_DIR)/$(level)/$(TARGETS_STAGE).odb)
+
+targets-bad:
+	BUILD_DIR=$(BUILD_DIR) OPENROAD=$(OPENROAD) STA=$(STA) tests/cases/targets/run.sh
+
+# ----------------------------------------------------------------------------
 # Full sign-off of every level, with the project's own checks
 # ----------------------------------------------------------------------------
 # Hours long and outside CI. Every level is built to GDS, the sign-off command
-# runs in full on each, then the scan flush, the flat timing and the
-# four-state run follow on the final netlists.
+# runs in full on each, then the scan flush, the flat timing, the targets
+# that the command does not measure and the four-state run follow on the
+# final netlists and databases.
 .PHONY: signoff
-signoff: gds
+signoff: gds views
 	@status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --out $(BUILD_DIR)/signoff/$$level.full || status=1; \
 	done; \
 	$(MAKE) scan SCAN_STAGE=6_final || status=1; \
 	$(MAKE) flat-timing FLAT_STAGE=6_final || status=1; \
+	$(MAKE) targets TARGETS_STAGE=6_final || status=1; \
 	$(MAKE) -C tests four_state BUILD_DIR=$(abspath $(BUILD_DIR))/tests || status=1; \
 	exit $$status

@@ -569,9 +569,91 @@ if {$propagated && $skew > $skew_budget} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock arrival at the ends of each crossing
+# ----------------------------------------------------------------------------
+# Every register that captures from another level gives its worst setup path
+# from that level, and so one register pair across the boundary. Skew is the
+# capture register's clock arrival minus the launch register's, both as the
+# setup check takes them. Derates and uncertainty are removed first, so that
+# OCV does not count as skew, and a path end's clk_skew is then exactly
+# launch minus capture. The skew has no limit of its own, because the slack
+# of each crossing above already holds it, so a pair more than 30 ps apart
+# is a warning only.
+unset_timing_derate
+set_clock_uncertainty 0 [all_clocks]
+set crossing_skew_warning 30.0
+set crossing_warnings {}
+
+proc spread {values} {
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  return [format "%.1f/%.1f/%.1f" [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] \
+            [tcl::mathfunc::max {*}$values]]
+}
+
+set level_pairs {}
+foreach inst $partitions {
+  lappend level_pairs [list top $inst] [list $inst top]
+}
+foreach frontend $frontends {
+  foreach bank $banks {
+    lappend level_pairs [list $frontend $bank] [list $bank $frontend]
+  }
+}
+
+set ends [open $reports/crossing_clocks.rpt w]
+puts $ends [format "Clock arrival at the registers at both ends of each crossing, ps (%s clocks, %s %s)" \
+              [expr {$propagated ? "propagated" : "ideal"}] $mode $corner]
+puts $ends "Skew is the capture register's arrival minus the launch register's, per register pair."
+puts $ends ""
+puts $ends [format "%-24s %6s %6s %22s %6s %22s %16s" \
+              crossing pairs launch "insertion min/mean/max" capture "insertion min/mean/max" "skew min/max"]
+
+foreach pair $level_pairs {
+  lassign $pair from to
+  set name "$from -> $to"
+  if {![dict exists $level_registers $from] || ![dict exists $level_registers $to]} {
+    lappend failures "crossing clocks: no registers in $from or $to"
+    continue
+  }
+  set launch_arrivals  {}
+  set capture_arrivals {}
+  set skews            {}
+  foreach path_end [find_timing_paths -path_delay max -from [dict get $level_registers $from] \
+                      -to [dict get $level_registers $to] -group_path_count 1000000 -endpoint_path_count 1] {
+    set capture [expr {[$path_end target_clk_delay] * 1e12}]
+    set launch  [expr {$capture + [$path_end clk_skew] * 1e12}]
+    dict set launch_arrivals  [file dirname [get_full_name [get_property $path_end startpoint]]] $launch
+    dict set capture_arrivals [file dirname [get_full_name [get_property $path_end endpoint]]] $capture
+    lappend skews [expr {$capture - $launch}]
+  }
+  if {[llength $skews] == 0} {
+    puts $ends [format "%-24s %6d  no timed path" $name 0]
+    continue
+  }
+  set skew_low  [tcl::mathfunc::min {*}$skews]
+  set skew_high [tcl::mathfunc::max {*}$skews]
+  set mark [expr {max(abs($skew_low), abs($skew_high)) > $crossing_skew_warning ? "!" : ""}]
+  puts $ends [format "%-24s %6d %6d %22s %6d %22s %16s%s" $name [llength $skews] \
+                [dict size $launch_arrivals] [spread [dict values $launch_arrivals]] \
+                [dict size $capture_arrivals] [spread [dict values $capture_arrivals]] \
+                [format "%.1f/%.1f" $skew_low $skew_high] $mark]
+  if {$mark ne ""} {
+    lappend crossing_warnings [format "crossing clocks: %s skew %.1f to %.1f ps, over %.0f ps" \
+                                 $name $skew_low $skew_high $crossing_skew_warning]
+  }
+}
+puts $ends ""
+puts $ends [format "A pair more than %.0f ps apart is marked '!' and warned about; the slack decides the result." \
+              $crossing_skew_warning]
+close $ends
+
+# ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
-foreach section {annotation setup hold boundary budget levels electrical clocks} {
+foreach section {annotation setup hold boundary budget levels electrical clocks crossing_clocks} {
   if {![file exists $reports/$section.rpt] || [file size $reports/$section.rpt] == 0} {
     lappend failures "report: $section.rpt missing or empty"
   }
@@ -594,6 +676,11 @@ puts $summary [exec cat $reports/levels.rpt]
 puts $summary ""
 puts $summary [exec cat $reports/electrical.rpt]
 puts $summary ""
+puts $summary [exec cat $reports/crossing_clocks.rpt]
+puts $summary ""
+foreach warning $crossing_warnings {
+  puts $summary "WARN $warning"
+}
 foreach failure $failures {
   puts $summary "FAIL $failure"
 }
