@@ -35,6 +35,7 @@ gplace_inputs     = $(call flow_settings,$(1)) $(call flow_constraints,$(1)) flo
 dplace_inputs     = $(call flow_settings,$(1)) $(call flow_constraints,$(1)) flow/scripts/dplace.tcl \
                     flow/scripts/image.py
 views_inputs      = $(call flow_settings,$(1)) $(call flow_constraints,$(1)) flow/scripts/views.tcl
+eco_inputs        = $(call flow_settings,$(1)) $(call flow_constraints,$(1)) flow/scripts/eco.tcl
 cts_inputs        = $(call flow_settings,$(1)) $(call flow_constraints,$(1)) flow/scripts/cts.tcl \
                     flow/scripts/cts_repair.tcl flow/scripts/shift_repair.tcl
 grt_inputs        = $(call flow_settings,$(1)) $(call flow_constraints,$(1)) flow/scripts/grt.tcl \
@@ -54,7 +55,10 @@ $(BUILD_DIR)/%.sha: flow-stamp-force
 
 # Each step of a stage runs in its own OpenROAD session and writes its
 # database; a failed step shows the end of its log.
-flow_env          = LEVEL=$(1) BUILD_DIR=$(BUILD_DIR) PYTHONDONTWRITEBYTECODE=1
+# The top is placed against the partitions' abstracts and timed from its
+# clock tree on against their routed views.
+FLOW_VIEWS       ?= views
+flow_env          = LEVEL=$(1) BUILD_DIR=$(BUILD_DIR) FLOW_VIEWS=$(FLOW_VIEWS) PYTHONDONTWRITEBYTECODE=1
 flow_tcl          = $(call flow_env,$(1)) $(OPENROAD) -exit -no_init flow/scripts/$(2).tcl \
                     > $(BUILD_DIR)/$(1)/logs/$(3).log 2>&1 || { tail -40 $(BUILD_DIR)/$(1)/logs/$(3).log; exit 1; }
 flow_python       = $(call flow_env,$(1)) $(OPENROAD) -python -exit flow/scripts/$(2).py \
@@ -92,7 +96,9 @@ $(BUILD_DIR)/$(1)/stamps/floorplan.sha: FLOW_STAMP_INPUTS = $$(call floorplan_in
 $(BUILD_DIR)/$(1)/stamps/pdn.sha:       FLOW_STAMP_INPUTS = $$(call pdn_inputs,$(1))
 $(BUILD_DIR)/$(1)/stamps/gplace.sha:    FLOW_STAMP_INPUTS = $$(call gplace_inputs,$(1))
 $(BUILD_DIR)/$(1)/stamps/dplace.sha:    FLOW_STAMP_INPUTS = $$(call dplace_inputs,$(1))
+$(BUILD_DIR)/$(1)/stamps/abstract.sha:  FLOW_STAMP_INPUTS = $$(call views_inputs,$(1))
 $(BUILD_DIR)/$(1)/stamps/views.sha:     FLOW_STAMP_INPUTS = $$(call views_inputs,$(1))
+$(BUILD_DIR)/$(1)/stamps/eco.sha:       FLOW_STAMP_INPUTS = $$(call eco_inputs,$(1))
 $(BUILD_DIR)/$(1)/stamps/cts.sha:       FLOW_STAMP_INPUTS = $$(call cts_inputs,$(1))
 $(BUILD_DIR)/$(1)/stamps/grt.sha:       FLOW_STAMP_INPUTS = $$(call grt_inputs,$(1))
 $(BUILD_DIR)/$(1)/stamps/drt.sha:       FLOW_STAMP_INPUTS = $$(call drt_inputs,$(1))
@@ -128,9 +134,14 @@ $(BUILD_DIR)/$(1)/5_dplace.odb: $(BUILD_DIR)/$(1)/4_gplace.odb $(BUILD_DIR)/$(1)
 	$$(call flow_tcl,$(1),dplace,5_dplace)
 	$$(call flow_image,$(1),5_dplace)
 
-$(BUILD_DIR)/$(1)/views/$(1).lef: $(BUILD_DIR)/$(1)/5_dplace.odb $(BUILD_DIR)/$(1)/stamps/views.sha
-	@mkdir -p $(BUILD_DIR)/$(1)/views
-	$$(foreach corner,$(FLOW_CORNERS),FLOW_CORNER=$$(corner) $$(call flow_tcl,$(1),views,6_views_$$(corner)) &&) true
+$(BUILD_DIR)/$(1)/2_floorplan.odb $(BUILD_DIR)/$(1)/3_pdn.odb $(BUILD_DIR)/$(1)/4_gplace.odb \
+$(BUILD_DIR)/$(1)/5_dplace.odb: FLOW_VIEWS = abstract
+
+# The abstract and timing models of the placed level, which the top is
+# placed against
+$(BUILD_DIR)/$(1)/abstract/$(1).lef: $(BUILD_DIR)/$(1)/5_dplace.odb $(BUILD_DIR)/$(1)/stamps/abstract.sha
+	$$(foreach corner,$(FLOW_CORNERS),FLOW_CORNER=$$(corner) FLOW_VIEW_STAGE=5_dplace FLOW_VIEW_DIR=abstract \
+	  $$(call flow_tcl,$(1),views,5_abstract_$$(corner)) &&) true
 
 # Clock tree, then functional repair, then the scan enable and shift hold
 $(BUILD_DIR)/$(1)/6_1_cts.odb: $(BUILD_DIR)/$(1)/5_dplace.odb $(BUILD_DIR)/$(1)/stamps/cts.sha
@@ -148,7 +159,11 @@ $(BUILD_DIR)/$(1)/6_2_grt.odb: $(BUILD_DIR)/$(1)/6_1_cts.odb $(BUILD_DIR)/$(1)/s
 $(BUILD_DIR)/$(1)/6_3_drt.odb: $(BUILD_DIR)/$(1)/6_2_grt.odb $(BUILD_DIR)/$(1)/stamps/drt.sha
 	$$(call flow_tcl,$(1),drt,6_3_drt)
 
-$(BUILD_DIR)/$(1)/6_final.odb: $(BUILD_DIR)/$(1)/6_3_drt.odb $(BUILD_DIR)/$(1)/stamps/final.sha
+# Repair of the last misses on the extracted routed database
+$(BUILD_DIR)/$(1)/6_4_eco.odb: $(BUILD_DIR)/$(1)/6_3_drt.odb $(BUILD_DIR)/$(1)/stamps/eco.sha
+	$$(call flow_tcl,$(1),eco,6_4_eco)
+
+$(BUILD_DIR)/$(1)/6_final.odb: $(BUILD_DIR)/$(1)/6_4_eco.odb $(BUILD_DIR)/$(1)/stamps/final.sha
 	$$(call flow_tcl,$(1),final,6_4_final)
 	$$(call flow_report,$(1))
 	$$(call flow_image,$(1),6_final)
@@ -156,17 +171,27 @@ $(BUILD_DIR)/$(1)/6_final.odb: $(BUILD_DIR)/$(1)/6_3_drt.odb $(BUILD_DIR)/$(1)/s
 $(BUILD_DIR)/$(1)/6_final.gds: $(BUILD_DIR)/$(1)/6_final.odb $(BUILD_DIR)/$(1)/stamps/gds.sha $(3)
 	$$(call flow_gds,$(1))
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-gplace $(1)-dplace $(1)-views $(1)-check-gplace $(1)-check-floorplan
-.PHONY: $(1)-cts $(1)-grt $(1)-drt $(1)-final $(1)-gds
+# Hand-off views of the routed level: abstract, a timing model of each
+# corner, netlist, parasitics and constraints
+$(BUILD_DIR)/$(1)/views/$(1)_SS.lib: $(BUILD_DIR)/$(1)/6_final.odb $(BUILD_DIR)/$(1)/stamps/views.sha
+	$$(foreach corner,$(FLOW_CORNERS),FLOW_CORNER=$$(corner) FLOW_VIEW_STAGE=6_final FLOW_VIEW_DIR=views \
+	  $$(call flow_tcl,$(1),views,6_views_$$(corner)) &&) true
+	cp $(BUILD_DIR)/$(1)/6_final.v $(BUILD_DIR)/$(1)/6_final.spef $(BUILD_DIR)/$(1)/views/
+	cp constraints/$(1)/*.sdc $(BUILD_DIR)/$(1)/views/
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-gplace $(1)-dplace $(1)-abstract $(1)-views
+.PHONY: $(1)-check-gplace $(1)-check-floorplan $(1)-cts $(1)-grt $(1)-drt $(1)-eco $(1)-final $(1)-gds
 $(1)-synth:     $(BUILD_DIR)/$(1)/1_synth.v
 $(1)-floorplan: $(BUILD_DIR)/$(1)/2_floorplan.odb
 $(1)-pdn:       $(BUILD_DIR)/$(1)/3_pdn.odb
 $(1)-gplace:    $(BUILD_DIR)/$(1)/4_gplace.odb
 $(1)-dplace:    $(BUILD_DIR)/$(1)/5_dplace.odb
-$(1)-views:     $(BUILD_DIR)/$(1)/views/$(1).lef
+$(1)-abstract:  $(BUILD_DIR)/$(1)/abstract/$(1).lef
+$(1)-views:     $(BUILD_DIR)/$(1)/views/$(1)_SS.lib
 $(1)-cts:       $(BUILD_DIR)/$(1)/6_1_cts.odb
 $(1)-grt:       $(BUILD_DIR)/$(1)/6_2_grt.odb
 $(1)-drt:       $(BUILD_DIR)/$(1)/6_3_drt.odb
+$(1)-eco:       $(BUILD_DIR)/$(1)/6_4_eco.odb
 $(1)-final:     $(BUILD_DIR)/$(1)/6_final.odb
 $(1)-gds:       $(BUILD_DIR)/$(1)/6_final.gds
 
@@ -179,27 +204,31 @@ $(1)-check-floorplan: $(BUILD_DIR)/$(1)/5_dplace.odb
 	$(call flow_env,$(1)) $(OPENROAD) -python -exit flow/check_floorplan.py $(BUILD_DIR)/$(1)/5_dplace.odb
 endef
 
-# The top reads every partition's abstract and timing views.
-FLOW_TOP_VIEWS := $(foreach part,$(PARTITION_LEVELS),$(BUILD_DIR)/$(part)/views/$(part).lef)
-# and streams every partition's layout into its own.
-FLOW_TOP_GDS   := $(foreach part,$(PARTITION_LEVELS),$(BUILD_DIR)/$(part)/6_final.gds)
+# The top is placed against every partition's abstract, timed against its
+# routed views and streams its layout.
+FLOW_TOP_ABSTRACTS := $(foreach part,$(PARTITION_LEVELS),$(BUILD_DIR)/$(part)/abstract/$(part).lef)
+FLOW_TOP_VIEWS     := $(foreach part,$(PARTITION_LEVELS),$(BUILD_DIR)/$(part)/views/$(part)_SS.lib)
+FLOW_TOP_GDS       := $(foreach part,$(PARTITION_LEVELS),$(BUILD_DIR)/$(part)/6_final.gds)
 
 $(foreach level,$(PARTITION_LEVELS),$(eval $(call flow_level,$(level),,)))
-$(eval $(call flow_level,msix_top,$(FLOW_TOP_VIEWS),$(FLOW_TOP_GDS)))
+$(eval $(call flow_level,msix_top,$(FLOW_TOP_ABSTRACTS),$(FLOW_TOP_GDS)))
+$(BUILD_DIR)/msix_top/6_1_cts.odb: $(FLOW_TOP_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Stages over all levels
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan pdn gplace dplace views cts grt drt final gds check-floorplan
+.PHONY: synth floorplan pdn gplace dplace abstract views cts grt drt eco final gds check-floorplan
 synth:           $(foreach level,$(FLOW_LEVELS),$(level)-synth)
 floorplan:       $(foreach level,$(FLOW_LEVELS),$(level)-floorplan)
 pdn:             $(foreach level,$(FLOW_LEVELS),$(level)-pdn)
 gplace:          $(foreach level,$(FLOW_LEVELS),$(level)-gplace)
 dplace:          $(foreach level,$(FLOW_LEVELS),$(level)-dplace)
-views:           $(foreach level,$(PARTITION_LEVELS),$(level)-views)
+abstract:        $(foreach level,$(PARTITION_LEVELS),$(level)-abstract)
+views:           $(foreach level,$(FLOW_LEVELS),$(level)-views)
 cts:             $(foreach level,$(FLOW_LEVELS),$(level)-cts)
 grt:             $(foreach level,$(FLOW_LEVELS),$(level)-grt)
 drt:             $(foreach level,$(FLOW_LEVELS),$(level)-drt)
+eco:             $(foreach level,$(FLOW_LEVELS),$(level)-eco)
 final:           $(foreach level,$(FLOW_LEVELS),$(level)-final)
 gds:             $(foreach level,$(FLOW_LEVELS),$(level)-gds)
 check-floorplan: $(foreach level,$(FLOW_LEVELS),$(level)-check-floorplan)

@@ -24,7 +24,11 @@ set_case_analysis $scan_mode [get_ports scan_en]
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views are written with no drivers, because
+# write_timing_model counts the clock port's driver into every arc.
+if {![info exists ::writing_timing_views] || !$::writing_timing_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [get_ports evt_ready*]
 set_load 4  [get_ports {tl_req_ready tl_cpl_valid tl_cpl_data* tl_cpl_tag* tl_cpl_status}]
 set_load 4  [get_ports {tl_msg_valid tl_msg_addr* tl_msg_data* tl_msg_function*}]

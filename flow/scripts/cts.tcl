@@ -11,6 +11,7 @@ set_flow_rc
 set_flow_dont_use
 
 set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
 set reports $build/reports
 file mkdir $reports
 
@@ -58,7 +59,7 @@ detailed_placement
 # the nearest leaf of the register tree once it is built.
 set sram_clocks {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock] || [lsearch -exact $partition_levels [[$inst getMaster] getName]] >= 0} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -73,11 +74,29 @@ foreach inst [$block getInsts] {
 puts "SRAM clock pins off the tree: [llength $sram_clocks]"
 
 # ----------------------------------------------------------------------------
+# Partition clock pins on a tree of their own
+# ----------------------------------------------------------------------------
+# The tree builder met the partitions' insertion delay with a 2.7 ns chain
+# of delay buffers in front of the registers, and without it their pins came
+# out 250 to 320 ps from the port, deep in the registers' tree. They are taken
+# off the net here and get a tree of their own once the registers' is built.
+set partition_clocks {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $partition_levels [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  lappend partition_clocks [list $iterm [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+puts "Partition clock pins off the tree: [llength $partition_clocks]"
+
+# ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
 set_max_transition -clock_path $clock_slew_max [all_clocks]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$clock_tree_args
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins onto the register tree
@@ -121,7 +140,6 @@ proc tree_leaf_drivers {net_name} {
 # subtree ahead of the flops; the chain brings the SRAM to within about
 # sram_clock_lead of the flops, so that its 50 ps of input hold costs few
 # buffers while its read path keeps the same lead.
-set dbu [$block getDbUnitsPerMicron]
 set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 foreach entry $sram_clocks {
   set net_name [lindex $entry 1]
@@ -173,6 +191,130 @@ foreach entry $sram_clocks {
     [expr {$best_distance / double($dbu)}]]
 }
 global_connect
+
+# ----------------------------------------------------------------------------
+# Partition tree
+# ----------------------------------------------------------------------------
+# A root buffer beside the clock port drives one buffer beside each
+# partition's clock pin, and the long wires between them are repeated.
+if {[llength $partition_clocks] > 0} {
+  set port_net    [$block findNet [lindex $partition_clocks 0 1]]
+  set clock_name  [$port_net getName]
+  set root_master [[ord::get_db] findMaster $clock_root_buffer]
+  set gap         [expr {round(1.0 * $dbu)}]
+
+  set register_root {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend register_root [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+
+  set root     [odb::dbInst_create $block $root_master partclk_root]
+  set root_net [odb::dbNet_create $block partclk_root_net]
+  set port_box [[lindex [$port_net getBTerms] 0] getBBox]
+  $root_net setSigType CLOCK
+  [$root findITerm A] connect $port_net
+  [$root findITerm Y] connect $root_net
+  $root setLocation [$port_box xMin] [expr {[$port_box yMax] + 2 * $gap}]
+  $root setPlacementStatus PLACED
+
+  foreach entry $partition_clocks {
+    set iterm  [lindex $entry 0]
+    set part   [$iterm getInst]
+    set box    [$part getBBox]
+    set leaf   [odb::dbInst_create $block $root_master partclk_[$part getName]]
+    set net    [odb::dbNet_create $block partclk_[$part getName]_net]
+    $net setSigType CLOCK
+    [$leaf findITerm A] connect $root_net
+    [$leaf findITerm Y] connect $net
+    $iterm connect $net
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {$pin_y - [$box yMin] > [$box yMax] - $pin_y} {
+      $leaf setLocation $pin_x [expr {[$box yMax] + $gap}]
+    } else {
+      $leaf setLocation $pin_x [expr {[$box yMin] - $gap - [$root_master getHeight]}]
+    }
+    $leaf setPlacementStatus PLACED
+  }
+  adopt_fence_cells
+  detailed_placement
+  estimate_parasitics -placement
+  repair_clock_nets
+  adopt_fence_cells
+  detailed_placement
+}
+
+# ----------------------------------------------------------------------------
+# Partition balance
+# ----------------------------------------------------------------------------
+# Latency at the slow corner is the mean arrival at the top's registers, and
+# for a partition the arrival at its pin plus the middle of its view's
+# insertion delays. Balanced to the longest insertion, the top's registers
+# came out 30 ps late against the partitions' port registers, which sit near
+# their mean, and hold repair put 800 buffers into the crowded strip.
+# One delay buffer goes in at a time, ahead of whichever side is earliest,
+# until the spread is within one buffer.
+proc clock_tree_path {lib_file} {
+  set channel [open $lib_file]
+  set text    [read $channel]
+  close $channel
+  foreach bound {min max} {
+    set pattern [format {%s_clock_tree_path;.*?cell_rise\(scalar\) *\{\s*values\("([0-9.]+)"\)} $bound]
+    if {![regexp $pattern $text -> value]} {
+      error "no ${bound}_clock_tree_path in $lib_file"
+    }
+    set path($bound) $value
+  }
+  return [expr {($path(min) + $path(max)) / 2.0}]
+}
+
+if {[llength $partition_clocks] > 0} {
+  set insertion {}
+  foreach entry $partition_clocks {
+    set part [[lindex $entry 0] getInst]
+    set view $root_build/[[$part getMaster] getName]/$partition_views/[[$part getMaster] getName]_SS.lib
+    dict set insertion [$part getName] [clock_tree_path $view]
+  }
+  set register_pins [all_registers -clock [get_clocks $clock_name] -clock_pins]
+  for {set round 0} {$round < 40} {incr round} {
+    estimate_parasitics -placement
+    set total 0.0
+    foreach pin $register_pins {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    set latency(registers) [expr {$total / [llength $register_pins]}]
+    foreach entry $partition_clocks {
+      set name [[[lindex $entry 0] getInst] getName]
+      set latency($name) [expr {[get_property [get_pins $name/clk] arrival_max_rise] + [dict get $insertion $name]}]
+    }
+    set sides [lsort [array names latency]]
+    set early [lindex $sides 0]
+    set late  [lindex $sides 0]
+    foreach side $sides {
+      if {$latency($side) < $latency($early)} {
+        set early $side
+      }
+      if {$latency($side) > $latency($late)} {
+        set late $side
+      }
+    }
+    puts [format "Clock balance %2d: %s" $round [join [lmap side $sides {format "%s %.1f" $side $latency($side)}] ", "]]
+    if {$latency($late) - $latency($early) < $clock_balance_step} {
+      break
+    }
+    if {$early eq "registers"} {
+      insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $register_root] \
+        -buffer_name partclk_delay_${round}_ -net_name partclk_delay_net_${round}_
+      set register_root [get_full_name [get_pins partclk_delay_${round}_*/A]]
+    } else {
+      insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $early/clk] \
+        -buffer_name partclk_delay_${round}_ -net_name partclk_delay_net_${round}_
+    }
+    adopt_fence_cells
+    detailed_placement
+  }
+}
 
 adopt_fence_cells
 detailed_placement

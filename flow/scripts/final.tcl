@@ -4,7 +4,7 @@
 
 source flow/scripts/load.tcl
 
-read_db $build/6_3_drt.odb
+read_db $build/6_4_eco.odb
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -68,10 +68,10 @@ if {$level eq "msix_top"} {
 
   set core_notch_y [up [expr {$y + $bank_height + [nm $strip_height]}] $row]
   set notch_y      [expr {$core_notch_y + $core_y1}]
-  set frontend_x   [up $core_x1 $track]
+  set frontend_x   [up [expr {$core_x1 + [nm $arm_column]}] $track]
   set frontend_y   [up $notch_y $track]
   set origin($frontend) [list [um $frontend_x] [um $frontend_y]]
-  set core_notch_x [up [expr {$frontend_x + $frontend_width}] $site]
+  set core_notch_x [up [expr {$frontend_x + $frontend_width + [nm $arm_column]}] $site]
   set notch_x      [expr {$core_notch_x + $core_x1}]
   set core_y2      [up [expr {$frontend_y + $frontend_height}] $row]
   set die_y2       [expr {$core_y2 + $core_y1}]

@@ -18,6 +18,14 @@ if {$level eq "msix_top"} {
 # ----------------------------------------------------------------------------
 # Kit and partition views
 # ----------------------------------------------------------------------------
+# The top is placed against each partition's abstract, written from its
+# placement, and timed from its clock tree on against the views of the
+# routed partition, whose clock latency the tree must balance.
+set partition_views   views
+if {[info exists ::env(FLOW_VIEWS)]} {
+  set partition_views $::env(FLOW_VIEWS)
+}
+
 proc read_physical_views {} {
   global tech_lef cell_lefs macro_lefs partition_levels root_build
   read_lef $tech_lef
@@ -25,18 +33,18 @@ proc read_physical_views {} {
     read_lef $lef
   }
   foreach part $partition_levels {
-    read_lef $root_build/$part/views/$part.lef
+    read_lef $root_build/$part/abstract/$part.lef
   }
 }
 
 proc read_timing_views {corner} {
-  global liberty macro_liberty partition_levels root_build platform_dir
+  global liberty macro_liberty partition_levels root_build platform_dir partition_views
   source $platform_dir/liberty_suppressions.tcl
   foreach lib [concat $liberty($corner) $macro_liberty] {
     read_liberty $lib
   }
   foreach part $partition_levels {
-    read_liberty $root_build/$part/views/${part}_$corner.lib
+    read_liberty $root_build/$part/$partition_views/${part}_$corner.lib
   }
 }
 
@@ -66,7 +74,7 @@ proc set_flow_dont_use {} {
 # Repair and reports load several corners in one session, each with its own
 # Liberty. The SRAM views are typical only and serve every corner.
 proc read_corner_views {corners} {
-  global liberty macro_liberty platform_dir
+  global liberty macro_liberty platform_dir partition_levels root_build partition_views
   source $platform_dir/liberty_suppressions.tcl
 
   # The fast RVT Liberty has a few arcs more than the slow one (STA-1111),
@@ -78,6 +86,9 @@ proc read_corner_views {corners} {
   foreach corner $corners {
     foreach lib [concat $liberty($corner) $macro_liberty] {
       read_liberty -corner $corner $lib
+    }
+    foreach part $partition_levels {
+      read_liberty -corner $corner $root_build/$part/$partition_views/${part}_$corner.lib
     }
   }
 }

@@ -99,15 +99,12 @@ def nearest_neighbour(members, start):
 
 
 # A chain that ends on a synchronizer's first stage would put a metastable
-# value on scan_out; such a flop is moved to the middle of the chain.
+# value on scan_out, so the last flop that is not a first stage is moved to
+# the end. Several first stages can close a chain.
 def keep_sync_off_end(order):
-    if not first_stage.match(plain(order[-1].getName())):
-        return order
-    for i in range(len(order) - 2, -1, -1):
+    for i in range(len(order) - 1, -1, -1):
         if not first_stage.match(plain(order[i].getName())):
-            flop = order.pop()
-            order.insert(len(order) // 2, flop)
-            return order
+            return order[:i] + order[i + 1:] + [order[i]]
     fail("every flop of a chain is a synchronizer first stage")
 
 

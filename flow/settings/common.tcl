@@ -89,6 +89,7 @@ set clock_gate_cells  {ICG*}
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 set sram_clock_stages 2
 set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_tree_args   {}
 
 # ----------------------------------------------------------------------------
 # Timing repair

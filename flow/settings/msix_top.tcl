@@ -14,7 +14,15 @@ set edge_margin       1.0
 set bank_channel      5.0
 set ring_column       10.0
 set ring_column_after u_bank1
-set strip_height      10.0
+# The strip carries every bank's message, completion and dispatch bus to and
+# from the west end. At 10 um, global routing overflowed by 21,646 along it
+# (M2, M4 and M6 over the banks' pin edges) and did not converge in 50
+# rounds. At 20 um it holds about 1,000 horizontal tracks.
+set strip_height      20.0
+# The event and request ports face the front end's west and east sides. A
+# column of rows on each side holds their port buffers, and is wide enough
+# to keep its rows and taps.
+set arm_column        4.5
 set utilization_max   0.54
 set max_layer         M7
 
@@ -59,3 +67,12 @@ set place_density_margin 0.40
 # The partitions' chains pass through their own scan ports.
 set scan_domains      {{clk {20 21 22}} {ring_clk {23}}}
 set scan_partitions   {u_bank0 0 u_bank1 4 u_bank2 8 u_bank3 12 u_frontend 16}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The tree reaches the partitions' clock pins without their views' insertion
+# delay, and the partitions and the top's registers are then balanced at the
+# slow corner to within one delay buffer.
+set clock_tree_args    {-no_insertion_delay}
+set clock_balance_step 20
