@@ -42,6 +42,11 @@ The ports, operations and outcomes seen from outside are specified in the
 interface specification, and the register ring in the register specification.
 This document gives the structure, the sizes, the floorplan and the clocking.
 
+The RTL is frozen. The partition outlines, the die of each level and the
+top's L-shaped outline are fixed at the figures of section 8.1, from the
+synthesized areas at 54% utilization. A later RTL change needs a reason from
+a report, a review or a failing test, and is recorded with it.
+
 2 Vector numbering and table layout
 ===================================
 
@@ -370,51 +375,66 @@ outlines in section 8 are recomputed from them.
 8.1 Die and partitions
 ----------------------
 
-This is the first floorplan of the architecture. The outlines and the die
-follow the synthesized areas at the chosen queue depth, and they are frozen at
-RTL freeze. The floorplan script places every object by query from these
-rules.
+The outlines and the die were recomputed from the synthesized areas at the
+chosen queue depth (run P1) and are frozen at RTL freeze. The floorplan script
+places every object by query from these rules.
 
 The top is an L, because the transaction layer's replay-buffer block owns the
 northeast corner. The die's corners are given in the following table, in um,
 counterclockwise from the origin.
 
-======  ======  ======
-Corner  x (um)  y (um)
-======  ======  ======
-1       0       0
-2       318     0
-3       318     187
-4       75      187
-5       75      259
-6       0       259
-======  ======  ======
+======  ========  ========
+Corner  x (um)    y (um)
+======  ========  ========
+1       0         0
+2       310.068   0
+3       310.068   198.99
+4       79.11     198.99
+5       79.11     268.65
+6       0         268.65
+======  ========  ========
 
-The die covers 318 x 187 + 75 x 72 = 64,866 um2. The partitions stand as the
-following table shows. Coordinates are lower-left corners in um, and every
-partition is placed unrotated.
+The die covers 310.068 x 198.99 + 79.11 x 69.66 = 67,211 um2. The partitions
+stand as the following table shows. Coordinates are lower-left corners in um,
+and every partition is placed unrotated.
 
-===========  ============  ============  ==========================================
-Instance     Origin        Size (um)     Position
-===========  ============  ============  ==========================================
-u_bank0      (1, 1)        74 x 176      south row, west end
-u_bank1      (80, 1)       74 x 176      south row, after a 5 um channel
-u_bank2      (164, 1)      74 x 176      south row, after the 10 um ring column
-u_bank3      (243, 1)      74 x 176      south row, after a 5 um channel
-u_frontend   (1.5, 187)    72 x 72       west arm, above the strip
-===========  ============  ============  ==========================================
+===========  ================  ==============  ======================================
+Instance     Origin            Size (um)       Position
+===========  ================  ==============  ======================================
+u_bank0      (1.056, 1.104)    72 x 176.54     south row, west end
+u_bank1      (78.048, 1.104)   72 x 176.54     south row, after a 4.99 um channel
+u_bank2      (160.032, 1.104)  72 x 176.54     south row, after the 9.98 um ring column
+u_bank3      (237.024, 1.104)  72 x 176.54     south row, after a 4.99 um channel
+u_frontend   (5.568, 199.008)  68 x 68.54      west arm, above the strip
+===========  ================  ==============  ======================================
 
-The widths add up as 1 + 4 x 74 + 5 + 10 + 5 + 1 = 318 um, and the heights as
-1 + 176 + 10 = 187 um. The partitions take 4 x 13,024 + 5,184 = 57,280 um2 and
-leave 7,586 um2 to the top. The channels between partitions are plain and at
-most 10 um wide.
+The partitions take 4 x 12,711 + 4,661 = 55,505 um2 and leave 11,706 um2
+to the top. The channels between partitions are plain and at most 10 um wide.
+Columns 4.5 um wide on both sides of the front end hold the port buffers of
+the event ports (west edge) and of the request ports (the notch's west
+edge).
 
-The top's own logic has two regions. A strip 10 um high runs along the banks'
-north edges (x 1 to 317, y 177 to 187) and holds the merge, the completion
-buffer and the repeaters of the long buses. The ring column (x 154 to 164,
-y 1 to 177) holds the ring client at its south end, the reset synchronizers
-and the clock trunk. Together they give 4,920 um2 for the top's estimated
-1,220 um2 of cells.
+The following table gives the frozen outlines against the synthesized areas
+(run S1 for the bank, the front end as synthesized at RTL freeze).
+Utilization counts cells and macros over the core rows' area.
+
+=============  ===============  ==========  ===========  ===========
+Level          Core (um)        Cell area   Macro area   Utilization
+=============  ===============  ==========  ===========  ===========
+msix_bank      71.982 x 175.77  2,434 um2   4,309 um2    53.3%
+msix_frontend  67.986 x 67.77   2,194 um2   234 um2      52.7%
+=============  ===============  ==========  ===========  ===========
+
+The top's own logic has two regions. A strip 21.4 um high runs along the
+banks' north edges (x 1 to 309, y 177.64 to 198.99) and holds the merge, the
+completion buffer and the repeaters of the long buses. Every bank's message,
+completion and dispatch buses run along it to the west end. At 11.1 um it
+overflowed in global routing by 21,646 on M2, M4 and M6 along the banks' pin
+edges and did not converge; at 21.4 um it gives about 1,000 horizontal
+tracks. The ring column
+(x 150.05 to 160.03, y 1.1 to 177.64) holds the ring client at its south end,
+the reset synchronizers and the clock roots. Together they give about
+8,350 um2 of core for the top's own cells.
 
 The front end has its event ports on its west side, its request port on its
 east side facing the notch, and its disp\_, credit\_ and cpl\_ ports on its
@@ -548,11 +568,22 @@ input needs to arrive within one receiving cycle, and the held request and
 response data are stable for at least two receiving cycles before the request
 or acknowledge is seen.
 
-clk enters at the south end of the ring column and runs north in it to the
-strip. From there the top's tree drives the clock pins of the five partitions
-and the top's own flops, and it balances the partitions' registers to within
-the 30 ps of skew that section 11 sets aside. Each partition builds its own
-tree, with its SRAM clock pins balanced against its flops.
+clk enters at the south end of the ring column. The top has two trees from
+that port. The registers' tree is built by the tree builder over the top's
+own flops and clock gates. The partitions' tree starts at a root buffer
+beside the port and ends at one buffer beside each partition's clock pin, with
+repeaters on its long wires. The tree builder is not given the partitions as
+sinks, because it meets their views' insertion delay with a long chain of
+delay buffers ahead of the registers.
+
+The two trees are balanced at the slow corner by delay buffers, one at a time,
+ahead of whichever side is earliest: ahead of a partition's clock pin, or at
+the root of the registers' tree. A partition's latency is the arrival at its
+clock pin plus the insertion delay of its timing view, and the registers'
+latency is their mean arrival. The balance stops once the spread is below one
+delay buffer (20 ps), within the 30 ps of skew that section 11 sets aside.
+Each partition builds its own tree, with its SRAM clock pins hung on the
+register tree's leaves.
 
 Clock gates and synchronizers are wrapper modules (clock_gate, sync_2ff)
 around kit cells. Every clock gate's test enable is scan_en.
@@ -596,7 +627,12 @@ tl_msg\_, tl_cpl\_    450 ps    1,111 - 450 - 33 = 628 ps            all, from t
 ring\_               4 ns      10,000 - 4,000 - 33 = 5,967 ps       all
 ===================  ========  ===================================  ==============================
 
-Hold uses 8 ps of uncertainty and minimum external delays of 0 ps.
+Hold uses 8 ps of uncertainty. The top's own ports and the bank's ports
+have minimum external delays of 0 ps. The front end's inputs have a minimum
+of 2% of the period (22 ps), because every one of them is driven through a
+buffer of the top. Its event-buffer flops sit behind gated clocks up to
+30 ps after the mean, and the hold delay that they need is then added in the
+top's port columns rather than among the front end's crowded event ports.
 
 The decide stage (E6 to E7) is the critical path. It takes the 98 bits of read
 data, compares the entry with both forwarding stages, selects the entry,

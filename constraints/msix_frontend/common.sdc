@@ -48,26 +48,31 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeregfile_64x64]
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
-# Every partition port takes 70% of the period outside the partition.
+# Every partition port takes 70% of the period outside the partition. Every
+# input is driven through a buffer of the top, so it arrives at least 2% of
+# the period after the mean clock. That moves the hold delay of the late
+# gated event-buffer flops out of the crowded event port rows and into the
+# top's port columns, where the top's hold repair sees it through the view.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set budget  [expr {round(0.7 * $clk_period)}]
+set earliest [expr {round(0.02 * $clk_period)}]
 
 # Reset, already synchronous to clk
 set_input_delay  {*}$outside -max $budget [get_ports rst_n]
-set_input_delay  {*}$outside -min 0       [get_ports rst_n]
+set_input_delay  {*}$outside -min $earliest [get_ports rst_n]
 
 # Event sources
 set event_inputs [get_ports {evt_valid* evt_function* evt_vector*}]
 set_input_delay  {*}$outside -max $budget $event_inputs
-set_input_delay  {*}$outside -min 0       $event_inputs
+set_input_delay  {*}$outside -min $earliest $event_inputs
 set_output_delay {*}$outside -max $budget [get_ports evt_ready*]
 set_output_delay {*}$outside -min 0       [get_ports evt_ready*]
 
 # Transaction-layer requests
 set request_inputs [get_ports {tl_req_valid tl_req_write tl_req_space* tl_req_function* tl_req_offset* tl_req_be* tl_req_data* tl_req_tag*}]
 set_input_delay  {*}$outside -max $budget $request_inputs
-set_input_delay  {*}$outside -min 0       $request_inputs
+set_input_delay  {*}$outside -min $earliest $request_inputs
 set_output_delay {*}$outside -max $budget [get_ports tl_req_ready]
 set_output_delay {*}$outside -min 0       [get_ports tl_req_ready]
 
@@ -77,7 +82,7 @@ set_output_delay {*}$outside -min 0       [get_ports disp_*]
 
 # Credits
 set_input_delay  {*}$outside -max $budget [get_ports credit_*]
-set_input_delay  {*}$outside -min 0       [get_ports credit_*]
+set_input_delay  {*}$outside -min $earliest [get_ports credit_*]
 
 # Completions
 set_output_delay {*}$outside -max $budget [get_ports cpl_*]
@@ -88,7 +93,7 @@ set error_outputs [get_ports {err_evt_drop err_req_unsupported err_inject_armed}
 set_output_delay {*}$outside -max $budget $error_outputs
 set_output_delay {*}$outside -min 0       $error_outputs
 set_input_delay  {*}$outside -max $budget [get_ports err_inject_req]
-set_input_delay  {*}$outside -min 0       [get_ports err_inject_req]
+set_input_delay  {*}$outside -min $earliest [get_ports err_inject_req]
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -100,7 +105,7 @@ set_output_delay {*}$outside -min 0       [get_ports scan_out*]
 
 if {$scan_mode} {
     set_input_delay  {*}$outside -max $budget [get_ports scan_in*]
-    set_input_delay  {*}$outside -min 0       [get_ports scan_in*]
+    set_input_delay  {*}$outside -min $earliest [get_ports scan_in*]
 } else {
     # No chain shifts in functional mode, so scan_in is held at 0.
     set_case_analysis 0 [get_ports scan_in*]
