@@ -67,6 +67,14 @@ proc net_pins {} {
 set cells_before [cell_states]
 set nets_before  [net_pins]
 
+# A level whose detailed route is too long to run twice in a build lists
+# its last misses instead.
+if {!$eco_repair} {
+  puts "ECO: repair is off for $level; 6_4_eco.odb is a copy of 6_3_drt.odb"
+  file copy -force $build/6_3_drt.odb $build/6_4_eco.odb
+  exit
+}
+
 set ::env(MIN_ROUTING_LAYER)     $min_layer
 set ::env(MIN_CLK_ROUTING_LAYER) $min_clock_layer
 set ::env(MAX_ROUTING_LAYER)     $max_layer
@@ -76,13 +84,16 @@ global_route -start_incremental
 # ----------------------------------------------------------------------------
 # Functional repair
 # ----------------------------------------------------------------------------
-# With extracted parasitics, hold keeps only the margin for flat timing at the
-# top, which read hold inside a partition 4 to 6 ps worse than alone.
-set eco_hold_margin 6
+# Any change here costs a whole detailed route, because the router takes the
+# block again (6,729 violations in its first round on the bank, about
+# 50 minutes). Only true misses are repaired, with 2 ps of hold margin; the
+# flow's margins before routing cover flat timing at the top.
+set eco_hold_margin  2
+set eco_setup_margin 0
 repair_design
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin \
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
   -max_buffer_percent $hold_buffer_percent
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 report_stage_slack repaired $repair_corners
 
 # ----------------------------------------------------------------------------
@@ -133,10 +144,16 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# Where the locked rows leave a new cell no site, the other cells may move
+# too, and their nets are routed again.
 adopt_fence_cells
-detailed_placement
+set legalized [expr {![catch {detailed_placement}]}]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+if {!$legalized} {
+  puts "ECO: no site for every new cell among locked rows; every cell may move"
+  detailed_placement
 }
 check_placement -verbose
 global_connect

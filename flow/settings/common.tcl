@@ -110,6 +110,7 @@ set hold_buffer_percent 40
 set min_layer         M2
 set min_clock_layer   M4
 set antenna_rounds    3
+set eco_repair        1
 set route_rounds      64
 # The filler keeps the implant of its neighbours, so every Vt has its own.
 set fill_cells        {}

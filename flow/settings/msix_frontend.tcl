@@ -53,3 +53,11 @@ set place_density_margin 0.15
 # Scan
 # ----------------------------------------------------------------------------
 set scan_domains      {{clk {0 1 2 3}}}
+
+# ----------------------------------------------------------------------------
+# Post-route repair
+# ----------------------------------------------------------------------------
+# Detailed routing of the front end takes about two hours at four threads,
+# and a repair after it routes the whole block again, so its last misses are
+# listed rather than repaired.
+set eco_repair        0
