@@ -145,7 +145,8 @@ foreach inst [$block getInsts] {
   }
 }
 # Where the locked rows leave a new cell no site, the other cells may move
-# too, and their nets are routed again.
+# too, and further than usual, since the top's ring column fills up at its
+# south end. Their nets are routed again.
 adopt_fence_cells
 set legalized [expr {![catch {detailed_placement}]}]
 foreach inst $locked {
@@ -153,7 +154,7 @@ foreach inst $locked {
 }
 if {!$legalized} {
   puts "ECO: no site for every new cell among locked rows; every cell may move"
-  detailed_placement
+  detailed_placement -max_displacement {2000 400}
 }
 check_placement -verbose
 global_connect
