@@ -88,6 +88,61 @@ estimates.
      - 0 router violations; KLayout DRC not run
      - 2,868.1
      - n/a
+   * - R3
+     - 738084a
+     - msix_frontend
+     - global route
+     - +4.6
+     - 0
+     - +8.3
+     - 0
+     - not routed
+     - n/a
+     - 52.7% placed
+   * - R3
+     - 17a7922, trial copies
+     - msix_top
+     - global route
+     - -53.0 (trial views)
+     - n/a
+     - n/a
+     - 21,646, then 0 with the 20 um strip
+     - not routed
+     - n/a
+     - n/a
+   * - R4
+     - 14ca569
+     - msix_bank
+     - post-route repair
+     - +5.3
+     - 0
+     - +5.4 func FF
+     - 0
+     - 0 router violations; KLayout DRC not run
+     - n/a
+     - n/a
+   * - R4
+     - 14ca569
+     - msix_frontend
+     - detailed route, not finished
+     - +4.6 at global route
+     - 0
+     - +8.3 at global route
+     - 0
+     - 16 router violations after 8 rounds
+     - n/a
+     - n/a
+   * - R4
+     - 14ca569, proxy views
+     - msix_top
+     - routed, post-route repair
+     - -499.4
+     - -17,261.4
+     - +2.5 func FF
+     - 0
+     - 0 router violations; KLayout DRC not run
+     - 11,737 cells
+     - n/a
 
 Records:
 
@@ -98,3 +153,6 @@ Records:
 * ``flat_f1.rst``: flat timing across the levels after placement.
 * ``scan_c1.rst``: scan shift through every chain of the placed levels.
 * ``route_r1.rst``: first routed bank and its sign-off run; the front end's first global route.
+* ``route_r2.rst``: the bank rebuilt with port buffers.
+* ``route_r3.rst``: the front end's clock-gate enables and input hold budget; the top's clock trees and strip height.
+* ``route_r4.rst``: the first routed front end and top, and the bank's post-route repair.

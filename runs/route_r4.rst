@@ -1,0 +1,98 @@
+=====================================================
+Run R4: First Routed Front End and Top, Bank Repair
+=====================================================
+
+Run R4 took every level through detailed routing at four threads, from
+commits 0388c7e to 14ca569. The bank restarted from its routed database of
+run R2 at the new post-route repair stage. The front end was rebuilt from
+synthesis after the RTL change of run R3 and the new input hold budget. The
+top was rebuilt from synthesis with the 20 um strip, and its clock tree,
+routing and repair ran as single commands against proxy views of the
+partitions, because the partitions' final views were not ready: the bank's
+from its routed database of run R2, the front end's from its global-route
+database with estimated parasitics and its built tree. The top's figures
+below therefore rest on those proxy views.
+
+1 Bank
+======
+
+The repair stage found the two misses of run R2 and nothing else::
+
+  drt        FF  setup WNS    101.1 TNS       0.0   hold WNS     -0.3 TNS      -0.3 (ps)
+  [INFO RSZ-0034] Found 1 slew violations.
+  [INFO RSZ-0046] Found 1 endpoints with hold violations.
+  ECO: 2 cells added or resized
+
+The detailed router then took the whole block again (6,799 violations in its
+first round), about as long as the first route. A first version with 6 ps of
+hold margin and 10 ps of setup margin had changed 12 cells and taken
+60 minutes to route. The stage now repairs true misses only.
+
+2 Front end
+===========
+
+The tree, global route and repair met timing with the new input budget
+(setup +4.6 ps and hold +8.3 ps at SS after global route). Detailed routing
+cleared 7,638, 1,647, 1,388, 227, 104, 22 and 16 violations in its first
+seven rounds, at 25 to 30 minutes a round, and then stayed at 16 in its
+stubborn-tile rounds. Its post-route repair is switched off (eco_repair 0),
+because a repair would route the block again.
+
+3 Top
+=====
+
+The clock balance at the slow corner ended within 13.4 ps::
+
+  Clock balance 13: registers 487.8, u_bank0 494.5, u_bank1 497.2, u_bank2 496.4, u_bank3 484.1, u_frontend 495.5
+
+Global routing with the 20 um strip had no overflow, and detailed routing
+cleared 2,754 violations in 16 rounds and 31 minutes. Timing by stage, in ps:
+
+=============================  =============  =============  ============  ============
+Stage                          Setup WNS, SS  Setup WNS, FF  Hold WNS, SS  Hold WNS, FF
+=============================  =============  =============  ============  ============
+After the tree                 -125.7         +231.8         -164.9        -131.6
+After repair                   +28.7          +269.4         +22.0         +8.0
+Global route, after repair     +9.1           +231.8         +23.3         +8.0
+Detailed route, extracted      -102.1         +211.7         +17.4         -18.4
+After post-route repair        -499.4         +16.3          +18.1         +2.5
+=============================  =============  =============  ============  ============
+
+The balance holds at the slow corner only. The partitions' tree is mostly
+long repeated wires, and the registers' tree mostly cells, so at the fast
+corner the partitions' flops come out about 100 ps behind the top's
+registers. Hold repair then needs about 100 ps on every path into a
+partition, and into a partition's scan inputs in shift mode: the repair
+after the tree inserted 2,840 hold buffers in func mode and 2,300 in shift
+mode, and the top ended with 5,578 hold buffers among its 11,737 cells.
+Each event input into the front end carries up to 14 of them in the 4.5 um
+port column::
+
+  Startpoint: evt_vector[90] (input port clocked by clk)
+    1088.9 ^ hold9691/A ... 1785.1 ^ u_frontend/evt_vector[90] (msix_frontend)
+    -499.4   slack (VIOLATED)
+
+The post-route repair changed 1,009 cells, mostly for shift hold. The
+locked rows left 86 of them without a site, so every cell was allowed to
+move by up to 60 um, which stretched the hold chains in the port columns and
+gave the -499.4 ps above. Seven output port buffers miss the 320 ps slew
+limit (worst 398 ps). The cure is to balance the trees at both corners,
+with the partitions' tree built from cells like the registers' tree rather
+than from long wires, which would remove most of the hold buffers. That run
+was not made.
+
+4 Figures
+=========
+
+=====================  ==============  ==============  ==============
+Figure                 msix_bank       msix_frontend   msix_top
+=====================  ==============  ==============  ==============
+Detailed route rounds  see section 1   not finished    16, 31 min
+Router violations      0               16              0
+Setup WNS, func SS     +5.3            not extracted   -499.4
+Hold WNS, func FF      +5.4            not extracted   +2.5
+Cells                  see section 1   see section 2   11,737
+=====================  ==============  ==============  ==============
+
+Not run here: the sign-off command on the front end and the top, their DRC
+and LVS, flat timing and the scan flush on the final netlists.

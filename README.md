@@ -13,38 +13,44 @@ It is built in ASAP7 as four bank partitions (`msix_bank`, eight SRAMs each),
 an event front end (`msix_frontend`, one two-port SRAM) and an L-shaped top
 (`msix_top`).
 
-![Placed top level, run P1](runs/images/msix_top_placed.png)
+![Routed top level, run R4](runs/images/msix_top_routed.png)
+
+## Status
+
+The RTL is frozen (specification, section 1). The partition outlines are
+72 x 176.54 um for the bank and 68 x 68.54 um for the front end, and the top
+is an L of 310.068 x 268.65 um with the notch corner at (79.11, 198.99).
+
+Nothing is signed off. Every level is routed (run R4), but the front end's
+detailed route stopped short of clean and the top misses setup by 499 ps
+after its post-route repair, because its clock trees are balanced at the
+slow corner only. The open items stand in `signoff/pending` with their
+figures.
 
 ## Targets and results
 
 Each figure names the run and commit that made it (records in `runs/`).
-Nothing is signed off yet. The bank is routed to GDS and passes every
-timing, layout and logic check of the sign-off command but two slew misses
-on one SRAM address net (340 ps against 320) and one hold endpoint at FF
-(-0.3 ps); DRC, LVS and gate-level simulation were not run on it. The front
-end stopped in global routing with -39.9 ps of setup, and the top is placed
-only.
+Figures that rest on the SRAMs' typical-only Liberty are estimates.
 
 | Target | Goal | Result | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.111 ns | placed, ideal clocks: WNS +32.3 ps bank, +10.5 ps front end, +185.0 ps top | P1, a41c6fc |
-| Placed timing within 5% of the period | WNS >= -55 ps | met at every level | P1, a41c6fc |
-| Flat boundary paths after placement | setup met, budgets 300/478/778 ps | setup +68.9 ps at func SS; hold -9.8 ps at FF on ports into the front end (not yet repaired) | F1, f81d2f7 |
+| Core clock at SS, 0.63 V, 100 C | 1.111 ns | bank routed +5.3 ps; front end +4.6 ps after global route; top -499.4 ps after post-route repair | R4, 14ca569 |
+| Hold in both modes | met at FF | bank +5.4 ps; top +2.5 ps after 5,578 hold buffers | R4, 14ca569 |
+| Flat boundary paths after placement | setup met, budgets 300/478/778 ps | setup +68.9 ps at func SS; hold -9.8 ps at FF before hold repair | F1, f81d2f7 |
 | Scan chains | at most about 1,200 flops, within one partition and domain | 24 chains, longest 1,034, all shift | C1, 7e7e79a |
 | Throughput | 1.0 message per cycle | 1.000 (`+test=workload`) | B1, 1789f51 |
 | Uncontended latency | <= 13 cycles | 10 (`+test=latency`) | B1, 1789f51 |
 | One message per cycle into one bank at depths 8 and 20 | 1.0 | 1.000 at both depths | B1, 1789f51 |
 | Mutants caught (bars 26 of 30, 14 of 20 in control) | every level | top 27 and 20, bank 30 and 18, front end 27 and 19 | M1, 5807735 |
-| Coverage (bar 90%) | lines and branches | 99.65% lines, 99.00% branches at the top | M1, 5807735 |
+| Coverage (bar 90%) | lines and branches, in CI | bank and front end 100%; top 99.65% lines, 99.00% branches | CI, f1c67b2 |
 | Uncertainty | 33 ps setup, 8 ps hold | in the constraints of every level and mode | early sign-off in CI |
 | Port budgets | events 600 ps, transaction layer 450 ps, ring 4 ns | in the top's constraints | early sign-off in CI |
-| SLVT share | <= 35% of cells | 0% | P1, a41c6fc |
-| Partition utilization | 54% | bank 53.3%, front end 52.5% (outlines not yet frozen) | P1, a41c6fc |
-| Channels between partitions | <= 10 um | 4.99, 9.98 and 4.99 um | P1, a41c6fc |
-| Static IR drop | 1.5% per partition, 1.5% top | bank 0.31%, fed from every strap (feed points at the M6 crossings not yet set) | R1, 9a8bd38 |
-| Routing layers | partitions M1-M5, top M1-M7 | bank routed on M1-M5, checked by the sign-off command | R1, 9a8bd38 |
-| Routed bank | setup and hold met at SS, TT, FF in both modes | setup +7.0 ps at SS; hold -0.3 ps at FF (1 endpoint); shift hold +11.3 ps at SS; 2 slew misses | R2, 4d57d2d |
-| Size (estimate) | about 110,000 cells, 33 SRAMs | 69,083 cells synthesized, 33 SRAMs; bank 13,005 at depth 20 | S1, 0345f0e |
+| SLVT share | <= 35% of cells | bank 0.1% routed; front end and top 0% placed | `make targets`, R4 |
+| Partition utilization at RTL freeze | 54% | bank 53.3%, front end 52.7% | P1 and R3, 0388c7e |
+| Channels between partitions | <= 10 um | 4.99, 9.98 and 4.99 um; the strip (21.4 um) holds top logic | R3, 17a7922 |
+| Static IR drop | 1.5% per partition, 1.5% top | bank 0.31% fed from every strap (R2); feed points at the top's M6 crossings now set for both partitions, not yet measured | R2, 4d57d2d |
+| Routing layers | partitions M1-M5, top M1-M7 | routed within them at every level | R4, 14ca569 |
+| Size (estimate) | about 110,000 cells, 33 SRAMs | 69,189 cells synthesized, 33 SRAMs; bank 13,005 at depth 20, front end 12,277, top 4,892 | S1 and R3 |
 | ECO revision | one message when a replay and an event meet | not started | open |
 
 The design comes out at 63% of the cell estimate with the queue depth at 20,
@@ -75,7 +81,7 @@ Murphi models (`apt-get install rumur`).
 ## Commands
 
 The test command is `make check`, which `.ci/run` calls. It runs the
-sign-off command's lock, design, bench and mutants checks on every level, the
+sign-off command's lock, design, bench, mutants and coverage checks on every level, the
 reference model's tests, the queue-depth and four-state tests, the bank's
 flow through detailed placement with `flow/check_floorplan.py`, and the early
 sign-off of every level.
@@ -84,10 +90,19 @@ sign-off of every level.
 |---|---|
 | `make check` | the continuous-integration checks above |
 | `make model` | the Murphi models and their seeded faults (outside CI) |
-| `make <level>-dplace` | synthesis through detailed placement of one level (`msix_bank`, `msix_frontend`, `msix_top`) |
+| `make <level>-<stage>` | one level through one stage: `synth`, `floorplan`, `pdn`, `gplace`, `dplace`, `cts`, `grt`, `drt`, `eco`, `final`, `gds`, `views` |
 | `make check-floorplan` | the floorplan and scan check on every placed level |
-| `make views` | the partitions' abstracts and timing views for the top |
+| `make abstract` | the partitions' abstracts from placement, which the top is placed against |
+| `make views` | hand-off views of every routed level: LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make scan` | scan shift through every chain of the flat netlist (`make scan-cut` must fail) |
 | `make flat-timing` | flat timing of the top with every partition's netlist (stage set by `FLAT_STAGE`) |
+| `make targets` | utilization, channel and SLVT targets on every level (`make targets-bad` must fail on each) |
+| `make signoff` | every level to GDS and views, the sign-off command on each, then the scan flush, flat timing, targets and four-state run |
+
+The sign-off command does not trace scan chains, time the hierarchy flat or
+measure utilization, channels and the SLVT share; the project's own scripts
+above do. The stage `eco` repairs the last misses on the routed database;
+any change there routes the block again, so the front end, whose detailed
+route takes about two hours, lists its misses instead.
 
 Build outputs go to `build/`.
