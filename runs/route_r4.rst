@@ -24,9 +24,33 @@ The repair stage found the two misses of run R2 and nothing else::
   ECO: 2 cells added or resized
 
 The detailed router then took the whole block again (6,799 violations in its
-first round), about as long as the first route. A first version with 6 ps of
-hold margin and 10 ps of setup margin had changed 12 cells and taken
-60 minutes to route. The stage now repairs true misses only.
+first round, then 650 and down to 0), 69.3 of the stage's 73.3 minutes.
+With only the changed nets opened the router stalled at 529 violations and
+stopped after 40 minutes on a pin access error (DRT-1231) at an untouched
+pin, and a route started after in-memory extraction read the rewritten wires
+as 400,000 violations, so the stage routes every net again from the kept
+guides. A first version with 6 ps of hold margin and 10 ps of setup margin
+had changed 12 cells. Final, reports, GDS and views then took 2.5 minutes.
+
+The sign-off command then passed every check of the bank but the record of
+its figures, which had no row yet (run of 11.3 minutes)::
+
+  slack    setup/func/SS 0.002015 ns, msg_ready to u_queue.u_head_gate.u_icg/ENA
+  ir       drop/VDD 0.36557 % (at most 1.5), at u_memory.g_pair[1].u_data_sram.u_macro
+  power    35.07 mW on the run test=workload, mode func, corner TT
+  record   runs/signoff.csv has no row for msix_bank
+
+A second run with --record wrote its figures to runs/signoff.csv, and gave::
+
+  SIGNOFF PASS msix_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The IR drop is fed at the 238 vias a net where the top's M6 straps cross the
+bank's M5 straps. The deck's DRC judged no marker; 11,672 markers fall in 11
+rules that a stock block breaks too, and LVS passed with every port
+labelled. The power and the IR drop rest on the SRAMs' given powers and are
+estimates. The flow's own report shows 65.7 ps of clock slew at SS on one
+SRAM clock pin, above the 60 ps that the tree is built for; the command
+judges clock slew at TT (37.9 ps worst), where it passes.
 
 2 Front end
 ===========
@@ -84,15 +108,18 @@ was not made.
 4 Figures
 =========
 
-=====================  ==============  ==============  ==============
-Figure                 msix_bank       msix_frontend   msix_top
-=====================  ==============  ==============  ==============
-Detailed route rounds  see section 1   not finished    16, 31 min
-Router violations      0               16              0
-Setup WNS, func SS     +5.3            not extracted   -499.4
-Hold WNS, func FF      +5.4            not extracted   +2.5
-Cells                  see section 1   see section 2   11,737
-=====================  ==============  ==============  ==============
+The bank's timing is the sign-off command's, the top's the flow's own
+extracted report with the proxy views.
+
+=====================  ==============  ===============  ==============
+Figure                 msix_bank       msix_frontend    msix_top
+=====================  ==============  ===============  ==============
+Detailed route time    69.3 min again  over 2 h         31 min
+Router violations      0               16, then 1       0
+Setup WNS, func SS     +2.0            not extracted    -499.4
+Hold WNS, func FF      +4.7            not extracted    +2.5
+Cells                  n/a             n/a              11,737
+=====================  ==============  ===============  ==============
 
 Not run here: the sign-off command on the front end and the top, their DRC
 and LVS, flat timing and the scan flush on the final netlists.
