@@ -34,12 +34,40 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4
 
 # ----------------------------------------------------------------------------
+# Constant outputs
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["tl_msg_addr[0]", "tl_msg_addr[1]"]
+reason = "message addresses are dword-aligned, so the two low address bits are always 0 by the interface specification"
+
+# ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
 from   = ["rst_n", "ring_rst_n"]
 reason = "asynchronous reset inputs, each synchronized in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_acknowledge", "ring_request"]
+reason = "four-phase handshake between the register target and the ring client"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_copy_rst_n"]
+reason = "the ring domain's reset state, taken into the core only through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["core_response_error", "core_response_data"]
+reason = "response held by the register target until the acknowledge, captured on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["ring_request_bit", "ring_request_write", "ring_request_address"]
+reason = "request fields held by the ring client until the acknowledge, read on the synchronized request"
 
 # ----------------------------------------------------------------------------
 # Hardened blocks and macros
