@@ -121,5 +121,27 @@ Hold WNS, func FF      +4.7            not extracted    +2.5
 Cells                  n/a             n/a              11,737
 =====================  ==============  ===============  ==============
 
-Not run here: the sign-off command on the front end and the top, their DRC
-and LVS, flat timing and the scan flush on the final netlists.
+5 Sign-off command on the top
+=============================
+
+The command ran on the top's routed database of this run, without its GDS
+and against the front end's views from placement, since the routed ones do
+not exist. It failed the following, each now on the pending list::
+
+  fail setup/func/SS: -0.39974 ns, evt_vector[90] to u_frontend/evt_vector[90]; 145 of 2771 endpoints miss
+  fail hold/func/FF: -0.052739 ns, err_inject_req$_SDFF_PN0_/QN to u_frontend/err_inject_req; 213 of 2759 endpoints miss
+  fail slew/func/SS: 32 pins over; worst credit_cpl$_SDFF_PN0_/SE 36.19 ns (at most 0.32)
+  fail slew/func/TT: 187.89 ps (at most 60), credit_cpl$_SDFF_PN0_/CLK; 107 of 972 pins over
+  fail port_skew/func/SS/clk: 0.14656 ns (at most 0.05555), tl_msg_valid$_SDFFE_PN0P_/CLK at 0.2806, mean 0.4272
+  fail unlisted/func: 336 crossings with no [[crossing]] entry
+
+The equivalence, RTL, gate-level simulation, routing, parasitics, SDC and
+exception checks passed. The crossings of the ring handshake and the two
+constant low message-address bits were then listed in the top's
+configuration, after which the structure check passed and 61 crossings
+remain: front-end completion bits that the placement view gives no clock.
+The scan-enable slew of 36 ns shows a scan-enable net left without a buffer
+tree; in the bank the same net passes.
+
+Not run here: the sign-off command on the front end, the top's DRC, LVS,
+power and IR drop, flat timing and the scan flush on the final netlists.

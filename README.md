@@ -21,11 +21,13 @@ The RTL is frozen (specification, section 1). The partition outlines are
 72 x 176.54 um for the bank and 68 x 68.54 um for the front end, and the top
 is an L of 310.068 x 268.65 um with the notch corner at (79.11, 198.99).
 
-Nothing is signed off. Every level is routed (run R4), but the front end's
-detailed route stopped short of clean and the top misses setup by 499 ps
-after its post-route repair, because its clock trees are balanced at the
-slow corner only. The open items stand in `signoff/pending` with their
-figures.
+The bank partition is signed off: its run of the sign-off command gave
+SIGNOFF PASS (run R4, figures recorded in `runs/signoff.csv`). The design as
+a whole is not. The front end's detailed route had not converged after more
+than three hours (one violation left), so it has no final database, and the
+top, routed against proxy views of the partitions, misses setup by 400 ps
+and more, because its clock trees are balanced at the slow corner only. The
+open items stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
@@ -34,8 +36,8 @@ Figures that rest on the SRAMs' typical-only Liberty are estimates.
 
 | Target | Goal | Result | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.111 ns | bank routed +5.3 ps; front end +4.6 ps after global route; top -499.4 ps after post-route repair | R4, 14ca569 |
-| Hold in both modes | met at FF | bank +5.4 ps; top +2.5 ps after 5,578 hold buffers | R4, 14ca569 |
+| Core clock at SS, 0.63 V, 100 C | 1.111 ns | bank +2.0 ps, signed off; front end +4.6 ps after global route; top -399.7 ps (sign-off command, front-end placement view) | R4, 7466b1b |
+| Hold in both modes | met at FF | bank +4.7 ps, signed off; top -52.7 ps at FF into the front end, with 5,578 hold buffers | R4, 7466b1b |
 | Flat boundary paths after placement | setup met, budgets 300/478/778 ps | setup +68.9 ps at func SS; hold -9.8 ps at FF before hold repair | F1, f81d2f7 |
 | Scan chains | at most about 1,200 flops, within one partition and domain | 24 chains, longest 1,034, all shift | C1, 7e7e79a |
 | Throughput | 1.0 message per cycle | 1.000 (`+test=workload`) | B1, 1789f51 |
@@ -48,9 +50,11 @@ Figures that rest on the SRAMs' typical-only Liberty are estimates.
 | SLVT share | <= 35% of cells | bank 0.1% routed; front end and top 0% placed | `make targets`, R4 |
 | Partition utilization at RTL freeze | 54% | bank 53.3%, front end 52.7% | P1 and R3, 0388c7e |
 | Channels between partitions | <= 10 um | 4.99, 9.98 and 4.99 um; the strip (21.4 um) holds top logic | R3, 17a7922 |
-| Static IR drop | 1.5% per partition, 1.5% top | bank 0.31% fed from every strap (R2); feed points at the top's M6 crossings now set for both partitions, not yet measured | R2, 4d57d2d |
-| Routing layers | partitions M1-M5, top M1-M7 | routed within them at every level | R4, 14ca569 |
+| Static IR drop | 1.5% per partition, 1.5% top | bank 0.366%, fed at the top's M6 crossings (estimate on the SRAMs' given powers); front end and top not run | R4, 7466b1b |
+| Routing layers | partitions M1-M5, top M1-M7 | bank and top routed within them; the front end's route unfinished | R4, 7466b1b |
 | Size (estimate) | about 110,000 cells, 33 SRAMs | 69,189 cells synthesized, 33 SRAMs; bank 13,005 at depth 20, front end 12,277, top 4,892 | S1 and R3 |
+| Power, sustained workload | reported | bank 35.07 mW at TT (estimate on the SRAMs' given powers) | R4, 7466b1b |
+| DRC and LVS | clean | bank clean | R4, 7466b1b |
 | ECO revision | one message when a replay and an event meet | not started | open |
 
 The design comes out at 63% of the cell estimate with the queue depth at 20,
