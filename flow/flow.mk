@@ -54,12 +54,15 @@ $(BUILD_DIR)/%.sha: flow-stamp-force
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 # Each step of a stage runs in its own OpenROAD session and writes its
-# database; a failed step shows the end of its log.
+# database; a failed step shows the end of its log. OpenROAD reads a script
+# as it runs it, so each step runs a copy kept beside its log, which an edit
+# during the run cannot change.
 # The top is placed against the partitions' abstracts and timed from its
 # clock tree on against their routed views.
 FLOW_VIEWS       ?= views
 flow_env          = LEVEL=$(1) BUILD_DIR=$(BUILD_DIR) FLOW_VIEWS=$(FLOW_VIEWS) PYTHONDONTWRITEBYTECODE=1
-flow_tcl          = $(call flow_env,$(1)) $(OPENROAD) -exit -no_init flow/scripts/$(2).tcl \
+flow_tcl          = cp flow/scripts/$(2).tcl $(BUILD_DIR)/$(1)/logs/$(3).tcl && \
+                    $(call flow_env,$(1)) $(OPENROAD) -exit -no_init $(BUILD_DIR)/$(1)/logs/$(3).tcl \
                     > $(BUILD_DIR)/$(1)/logs/$(3).log 2>&1 || { tail -40 $(BUILD_DIR)/$(1)/logs/$(3).log; exit 1; }
 flow_python       = $(call flow_env,$(1)) $(OPENROAD) -python -exit flow/scripts/$(2).py \
                     $(BUILD_DIR)/$(1)/$(4).odb $(BUILD_DIR)/$(1)/$(3).odb \
