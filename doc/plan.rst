@@ -582,6 +582,10 @@ the root of the registers' tree. A partition's latency is the arrival at its
 clock pin plus the insertion delay of its timing view, and the registers'
 latency is their mean arrival. The balance stops once the spread is below one
 delay buffer (20 ps), within the 30 ps of skew that section 11 sets aside.
+It holds at the slow corner only: the partitions' tree is mostly long
+repeated wires and the registers' tree mostly cells, and at the fast corner
+the partitions' flops came out about 100 ps behind the top's registers
+(run R4). Balancing both corners is open.
 Each partition builds its own tree, with its SRAM clock pins hung on the
 register tree's leaves.
 
