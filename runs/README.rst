@@ -111,15 +111,15 @@ estimates.
      - n/a
      - n/a
    * - R4
-     - 14ca569
+     - 7466b1b
      - msix_bank
-     - post-route repair
-     - +5.3
+     - signed off (SIGNOFF PASS)
+     - +2.0
      - 0
-     - +5.4 func FF
+     - +4.7 func FF
      - 0
-     - 0 router violations; KLayout DRC not run
-     - n/a
+     - 0 (the command's DRC and LVS clean)
+     - 2,868.3
      - n/a
    * - R4
      - 14ca569
@@ -129,16 +129,16 @@ estimates.
      - 0
      - +8.3 at global route
      - 0
-     - 16 router violations after 8 rounds
+     - 1 router violation after 16 rounds
      - n/a
      - n/a
    * - R4
      - 14ca569, proxy views
      - msix_top
      - routed, post-route repair
-     - -499.4
-     - -17,261.4
-     - +2.5 func FF
+     - -499.4 (flow); -399.7 (sign-off command)
+     - -17,261.4 (flow)
+     - -52.7 func FF (sign-off command)
      - 0
      - 0 router violations; KLayout DRC not run
      - 11,737 cells

@@ -57,10 +57,15 @@ judges clock slew at TT (37.9 ps worst), where it passes.
 
 The tree, global route and repair met timing with the new input budget
 (setup +4.6 ps and hold +8.3 ps at SS after global route). Detailed routing
-cleared 7,638, 1,647, 1,388, 227, 104, 22 and 16 violations in its first
-seven rounds, at 25 to 30 minutes a round, and then stayed at 16 in its
-stubborn-tile rounds. Its post-route repair is switched off (eco_repair 0),
-because a repair would route the block again.
+left 7,638, 1,647, 1,388, 227, 104, 22, 19, 16 and 16 violations after its
+first nine rounds, at 25 to 30 minutes a round, and 1 violation after its
+first stubborn-tile round (round 9), where it stayed through round 15; its
+stubborn-tile rounds took up to 55 minutes each. It had run for about four
+hours and was still running when this record was written, so the front end
+has no final database. Its post-route repair is switched off (eco_repair 0),
+because a repair would route the block again. The front end's placement
+density (0.64 against 49% of the free rows) needs lowering before its next
+route.
 
 3 Top
 =====
@@ -114,8 +119,8 @@ extracted report with the proxy views.
 =====================  ==============  ===============  ==============
 Figure                 msix_bank       msix_frontend    msix_top
 =====================  ==============  ===============  ==============
-Detailed route time    69.3 min again  over 2 h         31 min
-Router violations      0               16, then 1       0
+Detailed route time    69.3 min again  over 4 h         31 min
+Router violations      0               1, unfinished    0
 Setup WNS, func SS     +2.0            not extracted    -499.4
 Hold WNS, func FF      +4.7            not extracted    +2.5
 Cells                  n/a             n/a              11,737
