@@ -56,13 +56,14 @@ $(BUILD_DIR)/%.sha: flow-stamp-force
 # Each step of a stage runs in its own OpenROAD session and writes its
 # database; a failed step shows the end of its log. OpenROAD reads a script
 # as it runs it, so each step runs a copy kept beside its log, which an edit
-# during the run cannot change.
+# during the run cannot change. A step's own environment comes as the fourth
+# argument, so that it reaches OpenROAD and not the copy.
 # The top is placed against the partitions' abstracts and timed from its
 # clock tree on against their routed views.
 FLOW_VIEWS       ?= views
 flow_env          = LEVEL=$(1) BUILD_DIR=$(BUILD_DIR) FLOW_VIEWS=$(FLOW_VIEWS) PYTHONDONTWRITEBYTECODE=1
 flow_tcl          = cp flow/scripts/$(2).tcl $(BUILD_DIR)/$(1)/logs/$(3).tcl && \
-                    $(call flow_env,$(1)) $(OPENROAD) -exit -no_init $(BUILD_DIR)/$(1)/logs/$(3).tcl \
+                    $(4) $(call flow_env,$(1)) $(OPENROAD) -exit -no_init $(BUILD_DIR)/$(1)/logs/$(3).tcl \
                     > $(BUILD_DIR)/$(1)/logs/$(3).log 2>&1 || { tail -40 $(BUILD_DIR)/$(1)/logs/$(3).log; exit 1; }
 flow_python       = $(call flow_env,$(1)) $(OPENROAD) -python -exit flow/scripts/$(2).py \
                     $(BUILD_DIR)/$(1)/$(4).odb $(BUILD_DIR)/$(1)/$(3).odb \
@@ -74,7 +75,7 @@ flow_image        = $(call flow_env,$(1)) $(OPENROAD) -python -exit flow/scripts
 
 # The final reports load one mode and one corner in each session.
 flow_report       = $(foreach mode,func shift,$(foreach corner,$(FLOW_CORNERS),\
-                    FLOW_MODE=$(mode) FLOW_CORNER=$(corner) $(call flow_tcl,$(1),report,6_report_$(mode)_$(corner)) &&)) true
+                    $(call flow_tcl,$(1),report,6_report_$(mode)_$(corner),FLOW_MODE=$(mode) FLOW_CORNER=$(corner)) &&)) true
 
 # The final stage lists the LEF and GDS files that the stream needs, one line
 # each, so that they follow the settings.
@@ -143,21 +144,21 @@ $(BUILD_DIR)/$(1)/5_dplace.odb: FLOW_VIEWS = abstract
 # The abstract and timing models of the placed level, which the top is
 # placed against
 $(BUILD_DIR)/$(1)/abstract/$(1).lef: $(BUILD_DIR)/$(1)/5_dplace.odb $(BUILD_DIR)/$(1)/stamps/abstract.sha
-	$$(foreach corner,$(FLOW_CORNERS),FLOW_CORNER=$$(corner) FLOW_VIEW_STAGE=5_dplace FLOW_VIEW_DIR=abstract \
-	  $$(call flow_tcl,$(1),views,5_abstract_$$(corner)) &&) true
+	$$(foreach corner,$(FLOW_CORNERS),$$(call flow_tcl,$(1),views,5_abstract_$$(corner),\
+	  FLOW_CORNER=$$(corner) FLOW_VIEW_STAGE=5_dplace FLOW_VIEW_DIR=abstract) &&) true
 
 # Clock tree, then functional repair, then the scan enable and shift hold
 $(BUILD_DIR)/$(1)/6_1_cts.odb: $(BUILD_DIR)/$(1)/5_dplace.odb $(BUILD_DIR)/$(1)/stamps/cts.sha
 	$$(call flow_tcl,$(1),cts,6_1_1_tree)
 	$$(call flow_tcl,$(1),cts_repair,6_1_2_repair)
 	$$(call flow_sdc_clean,$(1),6_1_2_repair)
-	STAGE_IN=6_1_2_repair STAGE_OUT=6_1_cts STAGE_PARASITICS=placement \
-	  $$(call flow_tcl,$(1),shift_repair,6_1_3_shift)
+	$$(call flow_tcl,$(1),shift_repair,6_1_3_shift,\
+	  STAGE_IN=6_1_2_repair STAGE_OUT=6_1_cts STAGE_PARASITICS=placement)
 
 $(BUILD_DIR)/$(1)/6_2_grt.odb: $(BUILD_DIR)/$(1)/6_1_cts.odb $(BUILD_DIR)/$(1)/stamps/grt.sha
 	$$(call flow_tcl,$(1),grt,6_2_1_grt)
-	STAGE_IN=6_2_1_grt STAGE_OUT=6_2_grt STAGE_PARASITICS=global_routing \
-	  $$(call flow_tcl,$(1),shift_repair,6_2_2_shift)
+	$$(call flow_tcl,$(1),shift_repair,6_2_2_shift,\
+	  STAGE_IN=6_2_1_grt STAGE_OUT=6_2_grt STAGE_PARASITICS=global_routing)
 
 $(BUILD_DIR)/$(1)/6_3_drt.odb: $(BUILD_DIR)/$(1)/6_2_grt.odb $(BUILD_DIR)/$(1)/stamps/drt.sha
 	$$(call flow_tcl,$(1),drt,6_3_drt)
@@ -177,8 +178,8 @@ $(BUILD_DIR)/$(1)/6_final.gds: $(BUILD_DIR)/$(1)/6_final.odb $(BUILD_DIR)/$(1)/s
 # Hand-off views of the routed level: abstract, a timing model of each
 # corner, netlist, parasitics and constraints
 $(BUILD_DIR)/$(1)/views/$(1)_SS.lib: $(BUILD_DIR)/$(1)/6_final.odb $(BUILD_DIR)/$(1)/stamps/views.sha
-	$$(foreach corner,$(FLOW_CORNERS),FLOW_CORNER=$$(corner) FLOW_VIEW_STAGE=6_final FLOW_VIEW_DIR=views \
-	  $$(call flow_tcl,$(1),views,6_views_$$(corner)) &&) true
+	$$(foreach corner,$(FLOW_CORNERS),$$(call flow_tcl,$(1),views,6_views_$$(corner),\
+	  FLOW_CORNER=$$(corner) FLOW_VIEW_STAGE=6_final FLOW_VIEW_DIR=views) &&) true
 	cp $(BUILD_DIR)/$(1)/6_final.v $(BUILD_DIR)/$(1)/6_final.spef $(BUILD_DIR)/$(1)/views/
 	cp constraints/$(1)/*.sdc $(BUILD_DIR)/$(1)/views/
 

@@ -193,6 +193,119 @@ foreach entry $sram_clocks {
 global_connect
 
 # ----------------------------------------------------------------------------
+# Leaf balance
+# ----------------------------------------------------------------------------
+# The tree builder balances the branches behind clock gates only coarsely: at
+# the top, the registers behind a gate (gate, then two buffers) came out up
+# to 90 ps after those on free branches. Where a leaf net's registers arrive
+# early, a delay buffer goes in ahead of the leaf's driver, one a round, until
+# every leaf is within half a step of the latest leaf before the balance
+# began; the step is what the buffers of the last round added on average.
+# Ahead of the driver, the delay buffer drives one input and adds about as
+# much at every leaf. Put between the driver and its registers, it added 35
+# to 50 ps at SS and overshot the target by up to 28 ps. A leaf whose driver
+# is a clock gate or also drives other loads is delayed at its registers.
+# Fixed, the target cannot run away: raised to each round's latest leaf, a
+# buffer that overshot set the next round's target, and 525 buffers went in
+# over eight rounds.
+proc register_leaves {clock} {
+  set leaves [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0} {
+      continue
+    }
+    dict lappend leaves $net $pin
+  }
+  return $leaves
+}
+
+proc mean_arrival {pins property} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin $property]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc report_leaf_spread {label clock leaves} {
+  foreach {corner property} {SS arrival_max_rise FF arrival_min_rise} {
+    set means {}
+    dict for {net pins} $leaves {
+      lappend means [mean_arrival $pins $property]
+    }
+    set means [lsort -real $means]
+    puts [format "%s %s %s: %d leaves, mean arrival %.1f to %.1f ps" $label [get_name $clock] $corner \
+      [llength $means] [lindex $means 0] [lindex $means end]]
+  }
+}
+
+# The pins that a delay buffer for this leaf drives: the input of the leaf's
+# driving buffer where it drives these registers alone, else the registers.
+proc leaf_delay_loads {net pins} {
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  set loads   [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $drivers] == 1 && [llength $loads] == [llength $pins]} {
+    set driver [get_cells -of_objects $drivers]
+    if {[string match BUF* [get_property $driver ref_name]]} {
+      return [get_pins [get_full_name $driver]/A]
+    }
+  }
+  return $pins
+}
+
+if {$clock_leaf_balance} {
+  foreach clock [all_clocks] {
+    set inserted 0
+    set target   {}
+    set step     $clock_balance_step
+    set before   {}
+    for {set round 0} {$round < 8} {incr round} {
+      estimate_parasitics -placement
+      set leaves [register_leaves $clock]
+      report_leaf_spread "Leaf balance $round" $clock $leaves
+      set latest {}
+      dict for {net pins} $leaves {
+        set mean($net) [mean_arrival $pins arrival_max_rise]
+        if {$latest eq "" || $mean($net) > $latest} {
+          set latest $mean($net)
+        }
+      }
+      if {$target eq ""} {
+        set target $latest
+      }
+      set added {}
+      dict for {net value} $before {
+        if {[info exists mean($net)]} {
+          lappend added [expr {$mean($net) - $value}]
+        }
+      }
+      if {[llength $added] > 0} {
+        set step [expr {[tcl::mathop::+ {*}$added] / [llength $added]}]
+      }
+      set before [dict create]
+      dict for {net pins} $leaves {
+        if {$target - $mean($net) > $step / 2.0} {
+          insert_buffer -buffer_cell $clock_root_delay_buffer -load_pins [leaf_delay_loads $net $pins] \
+            -buffer_name leafdelay_${inserted}_ -net_name leafdelay_net_${inserted}_
+          dict set before $net $mean($net)
+          incr inserted
+        }
+      }
+      array unset mean
+      if {[dict size $before] == 0} {
+        break
+      }
+      adopt_fence_cells
+      detailed_placement
+    }
+    puts [format "Leaf balance %s: %d delay buffers to %.1f ps at SS, last step %.1f ps" [get_name $clock] \
+      $inserted [expr {$target eq "" ? 0.0 : $target}] $step]
+  }
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # Partition tree
 # ----------------------------------------------------------------------------
 # A root buffer beside the clock port drives one buffer beside each
@@ -248,13 +361,20 @@ if {[llength $partition_clocks] > 0} {
 # ----------------------------------------------------------------------------
 # Partition balance
 # ----------------------------------------------------------------------------
-# Latency at the slow corner is the mean arrival at the top's registers, and
-# for a partition the arrival at its pin plus the middle of its view's
-# insertion delays. Balanced to the longest insertion, the top's registers
-# came out 30 ps late against the partitions' port registers, which sit near
-# their mean, and hold repair put 800 buffers into the crowded strip.
+# Latency is the mean arrival at the top's registers, and for a partition the
+# arrival at its pin plus the middle of its view's insertion delays. Balanced
+# to the longest insertion, the top's registers came out 30 ps late against
+# the partitions' port registers, which sit near their mean, and hold repair
+# put 800 buffers into the crowded strip. The partitions' tree has long
+# repeated wires, whose delay scales less with the corner than the cells of
+# the registers' tree, so each side's latency is taken as the sum of its slow
+# and fast latencies: a side that is late at one corner is then early by
+# about as much at the other.
 # One delay buffer goes in at a time, ahead of whichever side is earliest,
-# until the spread is within one buffer.
+# until every side is within half a buffer of the latest side's sum. The
+# delay cell is a lightly loaded SLVT BUFx16f, whose delay scales least with
+# the corner (16.6 ps at SS, 11.5 at FF in the kit's tables), since the
+# partitions' side scales less than the registers' tree.
 proc clock_tree_path {lib_file} {
   set channel [open $lib_file]
   set text    [read $channel]
@@ -273,44 +393,71 @@ if {[llength $partition_clocks] > 0} {
   set insertion {}
   foreach entry $partition_clocks {
     set part [[lindex $entry 0] getInst]
-    set view $root_build/[[$part getMaster] getName]/$partition_views/[[$part getMaster] getName]_SS.lib
-    dict set insertion [$part getName] [clock_tree_path $view]
+    set master [[$part getMaster] getName]
+    foreach corner {SS FF} {
+      dict set insertion [$part getName] $corner \
+        [clock_tree_path $root_build/$master/$partition_views/${master}_$corner.lib]
+    }
   }
-  set register_pins [all_registers -clock [get_clocks $clock_name] -clock_pins]
+  set register_pins {}
+  foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+    if {![dict exists $insertion [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend register_pins $pin
+    }
+  }
+  set target    {}
+  set increments {}
+  set last_side  {}
   for {set round 0} {$round < 40} {incr round} {
     estimate_parasitics -placement
-    set total 0.0
-    foreach pin $register_pins {
-      set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    }
-    set latency(registers) [expr {$total / [llength $register_pins]}]
+    set latency(registers,SS) [mean_arrival $register_pins arrival_max_rise]
+    set latency(registers,FF) [mean_arrival $register_pins arrival_min_rise]
     foreach entry $partition_clocks {
       set name [[[lindex $entry 0] getInst] getName]
-      set latency($name) [expr {[get_property [get_pins $name/clk] arrival_max_rise] + [dict get $insertion $name]}]
+      set pin  [get_pins $name/clk]
+      set latency($name,SS) [expr {[get_property $pin arrival_max_rise] + [dict get $insertion $name SS]}]
+      set latency($name,FF) [expr {[get_property $pin arrival_min_rise] + [dict get $insertion $name FF]}]
     }
-    set sides [lsort [array names latency]]
+    set sides [concat registers [lmap entry $partition_clocks {[[lindex $entry 0] getInst] getName}]]
+    foreach side $sides {
+      set both($side) [expr {$latency($side,SS) + $latency($side,FF)}]
+    }
+    if {$last_side ne ""} {
+      lappend increments [expr {$both($last_side) - $previous}]
+    }
     set early [lindex $sides 0]
     set late  [lindex $sides 0]
     foreach side $sides {
-      if {$latency($side) < $latency($early)} {
+      if {$both($side) < $both($early)} {
         set early $side
       }
-      if {$latency($side) > $latency($late)} {
+      if {$both($side) > $both($late)} {
         set late $side
       }
     }
-    puts [format "Clock balance %2d: %s" $round [join [lmap side $sides {format "%s %.1f" $side $latency($side)}] ", "]]
-    if {$latency($late) - $latency($early) < $clock_balance_step} {
+    # The target is the latest side before any delay goes in, so that a
+    # buffer that overshoots does not raise it.
+    if {$target eq ""} {
+      set target $both($late)
+    }
+    set step [expr {[llength $increments] > 0 ? [tcl::mathop::+ {*}$increments] / [llength $increments] \
+                                               : 2.0 * $clock_balance_step}]
+    puts [format "Clock balance %2d: %s (SS/FF, ps)" $round \
+      [join [lmap side $sides {format "%s %.1f/%.1f" $side $latency($side,SS) $latency($side,FF)}] ", "]]
+    if {$target - $both($early) < $step / 2.0} {
       break
     }
+    set cell $clock_root_delay_buffer
     if {$early eq "registers"} {
-      insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $register_root] \
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $register_root] \
         -buffer_name partclk_delay_${round}_ -net_name partclk_delay_net_${round}_
       set register_root [get_full_name [get_pins partclk_delay_${round}_*/A]]
     } else {
-      insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $early/clk] \
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $early/clk] \
         -buffer_name partclk_delay_${round}_ -net_name partclk_delay_net_${round}_
     }
+    set last_side $early
+    set previous  $both($early)
     adopt_fence_cells
     detailed_placement
   }

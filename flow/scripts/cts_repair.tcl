@@ -45,9 +45,9 @@ estimate_parasitics -placement
 # arrivals differ by more than the flops' clock-to-output, so most scan
 # inputs take one hold buffer. Hold buffers on high-fanout inputs such as the
 # reset can cost setup, so setup is repaired again after them.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_repair_args
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_repair_args
 adopt_fence_cells
 detailed_placement
 check_placement -verbose

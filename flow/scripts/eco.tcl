@@ -93,7 +93,7 @@ set eco_setup_margin 0
 repair_design
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
   -max_buffer_percent $hold_buffer_percent
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}$setup_repair_args
 report_stage_slack repaired $repair_corners
 
 # ----------------------------------------------------------------------------

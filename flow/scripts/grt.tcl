@@ -29,7 +29,7 @@ report_stage_slack routed $repair_corners
 # ----------------------------------------------------------------------------
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_repair_args
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
 adopt_fence_cells
 detailed_placement

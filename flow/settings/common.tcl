@@ -90,6 +90,13 @@ set sram_clock_buffer BUFx4_ASAP7_75t_L
 set sram_clock_stages 2
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_tree_args   {}
+# A level with clock gates can balance its leaves after the tree, and a top
+# balances its partitions against its registers (see the tree stage). The
+# balance's delay cell is a lightly loaded SLVT BUFx16f, whose delay scales
+# least with the corner.
+set clock_leaf_balance 0
+set clock_balance_step 20
+set clock_root_delay_buffer BUFx16f_ASAP7_75t_SL
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -103,6 +110,9 @@ set report_corners    {SS TT FF}
 set setup_margin      10
 set hold_margin       8
 set hold_buffer_percent 40
+# Extra options of every setup repair; a level may skip a move that breaks
+# on its netlist.
+set setup_repair_args {}
 
 # ----------------------------------------------------------------------------
 # Routing and finishing

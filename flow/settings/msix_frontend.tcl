@@ -46,8 +46,12 @@ set straps {
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-# The front end is nearly full, so the cells take most of the free rows.
-set place_density_margin 0.15
+# The target density stays close to the cells' share of the free rows. With a
+# margin of 0.15 (run R4) the placer packed the cells to 0.65 west and south of
+# the control word file and left the north-east quarter nearly empty; detailed
+# routing then began with 7,638 violations and had not converged after four
+# hours.
+set place_density_margin 0.05
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -61,3 +65,22 @@ set scan_domains      {{clk {0 1 2 3}}}
 # and a repair after it routes the whole block again, so its last misses are
 # listed rather than repaired.
 set eco_repair        0
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Gate cloning copied the reset's port buffer after the tree of run R5 and
+# stopped the stage (ODB-0373), because the clone's input would join the
+# port's net, which is dont_touch; the front end's setup repair runs without
+# it.
+set setup_repair_args {-skip_gate_cloning}
+
+# ----------------------------------------------------------------------------
+# Run length
+# ----------------------------------------------------------------------------
+# The front end routes at eight threads (a fixed count, so that runs repeat),
+# and detailed routing stops after 30 rounds: in run R4 one violation stayed
+# from the ninth round on, with rounds of up to an hour. A violation left at
+# the end is reported by the sign-off's routing check.
+set thread_count      8
+set route_rounds      30

@@ -71,8 +71,14 @@ set scan_partitions   {u_bank0 0 u_bank1 4 u_bank2 8 u_bank3 12 u_frontend 16}
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# The tree reaches the partitions' clock pins without their views' insertion
-# delay, and the partitions and the top's registers are then balanced at the
-# slow corner to within one delay buffer.
-set clock_tree_args    {-no_insertion_delay}
-set clock_balance_step 20
+# The partitions' clock pins are off the net while the tree is built, so the
+# builder balances only the top's own registers and clock gates; with
+# -no_insertion_delay it skipped that balance, and the registers behind gates
+# came out up to 100 ps after the free ones (run R4). The leaf balance then
+# brings every leaf to within half a step of the latest, and the partitions
+# and the top's registers are balanced over the slow and fast corners
+# together. In a trial against the proxy views (run R5), the leaves came
+# within 18 ps at SS and 17 ps at FF, and the repair after the tree put in
+# 1,136 hold buffers where run R4's had put in 2,840.
+set clock_tree_args    {}
+set clock_leaf_balance 1
