@@ -615,6 +615,12 @@ skew between partition clock pins                                  30 ps
 wire and OCV at the top                478 - 30                    448 ps
 =====================================  ==========================  ==========
 
+The partitions' insertion delays differ (about 190 ps in a bank and 230 ps in
+the front end at SS), so the top aligns their boundary registers rather than
+their clock pins, and the 30 ps of skew is measured where a flat path sees it:
+the flat timing script takes the spread of the mean clock arrivals at each
+partition's boundary registers.
+
 The only combinational path through the top is the merge grant, from a bank's
 msg_valid to the msg_ready of every bank. It must fit in the same 448 ps with
 the round robin included. Every other partition output is driven by a flop.
