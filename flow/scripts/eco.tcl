@@ -145,16 +145,39 @@ foreach inst [$block getInsts] {
   }
 }
 # Where the locked rows leave a new cell no site, the other cells may move
-# too, and further than usual, since the top's ring column fills up at its
-# south end. Their nets are routed again.
+# too, since the top's ring column fills up at its south end; their nets are
+# routed again. The clock tree's cells stay locked, and the displacement
+# grows only as far as needed: allowed 60 um at once (run R4), the legalizer
+# stretched the hold chains in the top's port columns and pulled clock
+# buffers away from their sinks (clock slew 187.9 ps).
 adopt_fence_cells
 set legalized [expr {![catch {detailed_placement}]}]
 foreach inst $locked {
-  $inst setPlacementStatus PLACED
+  set clock_cell 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      set clock_cell 1
+    }
+  }
+  if {!$clock_cell || $legalized} {
+    $inst setPlacementStatus PLACED
+  }
 }
 if {!$legalized} {
-  puts "ECO: no site for every new cell among locked rows; every cell may move"
-  detailed_placement -max_displacement {2000 400}
+  foreach displacement {{5 1} {20 4} {60 12}} {
+    puts "ECO: no site for every new cell among locked rows; other cells may move by up to $displacement um"
+    if {![catch {detailed_placement -max_displacement $displacement}]} {
+      set legalized 1
+      break
+    }
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {!$legalized} {
+    error "ECO: no legal placement for the repaired cells"
+  }
 }
 check_placement -verbose
 global_connect
