@@ -205,12 +205,17 @@ global_connect
 # much at every leaf. Put between the driver and its registers, it added 35
 # to 50 ps at SS and overshot the target by up to 28 ps. A leaf whose driver
 # is a clock gate or also drives other loads is delayed at its registers.
+# Macros keep their own clock lead (see the SRAM clock pins above) and are
+# left out.
 # Fixed, the target cannot run away: raised to each round's latest leaf, a
 # buffer that overshot set the next round's target, and 525 buffers went in
 # over eight rounds.
 proc register_leaves {clock} {
   set leaves [dict create]
   foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      continue
+    }
     set net [get_nets -quiet -of_objects $pin]
     if {[llength $net] == 0} {
       continue
@@ -262,10 +267,10 @@ if {$clock_leaf_balance} {
     set before   {}
     for {set round 0} {$round < 8} {incr round} {
       estimate_parasitics -placement
-      set leaves [register_leaves $clock]
-      report_leaf_spread "Leaf balance $round" $clock $leaves
+      set clock_leaves [register_leaves $clock]
+      report_leaf_spread "Leaf balance $round" $clock $clock_leaves
       set latest {}
-      dict for {net pins} $leaves {
+      dict for {net pins} $clock_leaves {
         set mean($net) [mean_arrival $pins arrival_max_rise]
         if {$latest eq "" || $mean($net) > $latest} {
           set latest $mean($net)
@@ -284,7 +289,7 @@ if {$clock_leaf_balance} {
         set step [expr {[tcl::mathop::+ {*}$added] / [llength $added]}]
       }
       set before [dict create]
-      dict for {net pins} $leaves {
+      dict for {net pins} $clock_leaves {
         if {$target - $mean($net) > $step / 2.0} {
           insert_buffer -buffer_cell $clock_root_delay_buffer -load_pins [leaf_delay_loads $net $pins] \
             -buffer_name leafdelay_${inserted}_ -net_name leafdelay_net_${inserted}_

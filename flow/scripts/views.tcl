@@ -40,7 +40,38 @@ if {$stage eq "6_final"} {
 # ----------------------------------------------------------------------------
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
 
-# Every layer that the level uses is blocked whole in its abstract.
+# Every layer that the level may use is blocked whole in its abstract. The
+# writer bloats each layer to the box of its shapes, whose edge moved between
+# placement and the routed level (0.247 against 0.133 um in the bank), so the
+# top, placed against one and signed off against the other, met two
+# different views of the same block. Each obstruction is widened here to the
+# block's outline, on every Vt implant and every routing layer up to the
+# level's top layer, so that both views agree.
+proc full_obstructions {lef_file} {
+  global max_layer
+  set channel [open $lef_file]
+  set text    [read $channel]
+  close $channel
+  if {![regexp {\n  SIZE ([0-9.]+) BY ([0-9.]+) ;} $text -> width height]} {
+    error "no SIZE in $lef_file"
+  }
+  set metals [list M1 M2 M3 M4 M5 M6 M7 M8 M9]
+  set layers [concat {LVTN LVTP RVTN RVTP SLVTN SLVTP} [lrange $metals 0 [lsearch -exact $metals $max_layer]]]
+  set block "  OBS\n"
+  foreach layer $layers {
+    append block "    LAYER $layer ;\n     RECT  0 0 $width $height ;\n"
+  }
+  append block "  END\n"
+  set count [regsub {\n  OBS\n.*?\n  END\n} $text "\n$block" text]
+  if {$count != 1} {
+    error "no OBS section in $lef_file"
+  }
+  set channel [open $lef_file w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
+  full_obstructions $out/$level.lef
 }

@@ -59,6 +59,15 @@ set place_density_margin 0.05
 set scan_domains      {{clk {0 1 2 3}}}
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The tree builder left the flops' leaves 40 ps apart at SS, and run R5's
+# routed front end missed setup by 20.3 ps from the reset port into event
+# flops whose clock came 42 ps before the mean that the port budget counts
+# from. The leaf balance brings every leaf to the latest.
+set clock_leaf_balance 1
+
+# ----------------------------------------------------------------------------
 # Post-route repair
 # ----------------------------------------------------------------------------
 # Detailed routing of the front end takes about two hours at four threads,
