@@ -25,9 +25,73 @@ estimate_parasitics -global_routing
 report_stage_slack routed $repair_corners
 
 # ----------------------------------------------------------------------------
+# Late registers
+# ----------------------------------------------------------------------------
+# A register or clock gate that misses setup, but whose own outputs and whose
+# input's hold have room, gets one delay buffer ahead of its clock pin: a
+# useful skew of about 25 ps at SS. In the front end (run R5), the reset
+# port's paths into the sixteen event-ready flops missed by up to 23 ps
+# after global route, and setup repair could not get below -17.7 ps on them
+# in 200 rounds, while the flops' outputs had 70 to 95 ps and their inputs'
+# hold 35 to 66 ps to spare. The path ends are read first, since a slack
+# query invalidates them.
+proc delay_late_registers {step} {
+  global clock_delay_buffer
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 \
+                      -endpoint_path_count 1 -sort_by_slack] {
+    lappend ends [list [get_property $path_end endpoint] [get_property $path_end slack]]
+  }
+  set delayed 0
+  foreach end $ends {
+    lassign $end pin slack
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set inst  [get_cells [get_full_name [$pin instance]]]
+    set clock [get_pins -quiet -of_objects $inst -filter "is_clock"]
+    if {[llength $clock] != 1 || [get_property $pin is_clock]} {
+      continue
+    }
+    set room {}
+    foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+      lappend room [get_property $output slack_max]
+    }
+    if {[llength $room] == 0 || [tcl::mathfunc::min {*}$room] < 2 * $step - $slack
+        || [get_property $pin slack_min] < $step} {
+      continue
+    }
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $clock_delay_buffer]
+    set sink   [sta::sta_to_db_inst $inst]
+    set name   [get_full_name $clock]
+    set iterm  [$sink findITerm [string range $name [string last / $name]+1 end]]
+    set net    [$iterm getNet]
+    set buffer [odb::dbInst_create $block $master latedelay_$delayed]
+    set output [odb::dbNet_create $block latedelay_net_$delayed]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $iterm disconnect
+    $iterm connect $output
+    lassign [$sink getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr delayed
+  }
+  puts "Late registers delayed: $delayed"
+  return $delayed
+}
+
+# ----------------------------------------------------------------------------
 # Repair on routed parasitics
 # ----------------------------------------------------------------------------
 global_route -start_incremental
+if {$late_register_delay} {
+  if {[delay_late_registers $clock_balance_step] > 0} {
+    estimate_parasitics -global_routing
+  }
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_repair_args
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent

@@ -113,6 +113,10 @@ set hold_buffer_percent 40
 # Extra options of every setup repair; a level may skip a move that breaks
 # on its netlist.
 set setup_repair_args {}
+# A level may give registers that miss setup after global route a delay
+# buffer ahead of their clock pin where their outputs have room (see the
+# global-route stage).
+set late_register_delay 0
 
 # ----------------------------------------------------------------------------
 # Routing and finishing

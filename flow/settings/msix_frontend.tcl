@@ -83,6 +83,10 @@ set eco_repair        0
 # port's net, which is dont_touch; the front end's setup repair runs without
 # it.
 set setup_repair_args {-skip_gate_cloning}
+# The reset port's paths into the event-ready flops missed setup by up to
+# 23 ps after global route in run R5, beyond what repair could mend, while
+# the flops' outputs had room: they take a useful skew instead.
+set late_register_delay 1
 
 # ----------------------------------------------------------------------------
 # Run length
