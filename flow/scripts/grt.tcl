@@ -92,7 +92,7 @@ if {$late_register_delay} {
     estimate_parasitics -global_routing
   }
 }
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_repair_args
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
 adopt_fence_cells

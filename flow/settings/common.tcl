@@ -117,6 +117,9 @@ set setup_repair_args {}
 # buffer ahead of their clock pin where their outputs have room (see the
 # global-route stage).
 set late_register_delay 0
+# Slew and capacitance margin, in percent of the limits, of the design repair
+# on global-route parasitics (see the level's settings).
+set route_slew_margin 0
 
 # ----------------------------------------------------------------------------
 # Routing and finishing

@@ -62,6 +62,17 @@ set straps {
 set place_density_margin 0.40
 
 # ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# The top's long nets between partitions read up to 1.8 times the slew after
+# extraction that global route estimated: in run R5, ten pins missed the
+# 320 ps limit after detailed routing (worst 582 ps, a repeater's input on a
+# net across the strip), which only a post-route repair, and so a second
+# whole route, could mend. Design repair at global route keeps half the limit
+# in hand.
+set route_slew_margin 50
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 # The partitions' chains pass through their own scan ports.
