@@ -42,7 +42,7 @@ proc delay_late_registers {step} {
                       -endpoint_path_count 1 -sort_by_slack] {
     lappend ends [list [get_property $path_end endpoint] [get_property $path_end slack]]
   }
-  set delayed 0
+  set clocks {}
   foreach end $ends {
     lassign $end pin slack
     if {[$pin is_top_level_port]} {
@@ -61,22 +61,16 @@ proc delay_late_registers {step} {
         || [get_property $pin slack_min] < $step} {
       continue
     }
-    set block  [ord::get_db_block]
-    set master [[ord::get_db] findMaster $clock_delay_buffer]
-    set sink   [sta::sta_to_db_inst $inst]
-    set name   [get_full_name $clock]
-    set iterm  [$sink findITerm [string range $name [string last / $name]+1 end]]
-    set net    [$iterm getNet]
-    set buffer [odb::dbInst_create $block $master latedelay_$delayed]
-    set output [odb::dbNet_create $block latedelay_net_$delayed]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $iterm disconnect
-    $iterm connect $output
-    lassign [$sink getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    lappend clocks [get_full_name $clock]
+  }
+  # The buffers go in on placement parasitics: on global-route parasitics,
+  # insert_buffer stopped with a floating-point exception, and buffers made
+  # through OpenDB left a state that repair_design refused (EST-0104).
+  estimate_parasitics -placement
+  set delayed 0
+  foreach clock $clocks {
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $clock] \
+      -buffer_name latedelay_${delayed}_ -net_name latedelay_net_${delayed}_
     incr delayed
   }
   puts "Late registers delayed: $delayed"
@@ -86,12 +80,17 @@ proc delay_late_registers {step} {
 # ----------------------------------------------------------------------------
 # Repair on routed parasitics
 # ----------------------------------------------------------------------------
-global_route -start_incremental
-if {$late_register_delay} {
-  if {[delay_late_registers $clock_balance_step] > 0} {
-    estimate_parasitics -global_routing
-  }
+# The delay buffers are legalized and the block routed again before the
+# incremental repair.
+if {$late_register_delay && [delay_late_registers $clock_balance_step] > 0} {
+  adopt_fence_cells
+  detailed_placement
+  pin_access
+  global_route -congestion_report_file $reports/6_2_congestion.rpt -verbose
+  estimate_parasitics -global_routing
+  report_stage_slack skewed $repair_corners
 }
+global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_repair_args
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent

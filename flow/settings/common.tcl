@@ -120,6 +120,9 @@ set late_register_delay 0
 # Slew and capacitance margin, in percent of the limits, of the design repair
 # on global-route parasitics (see the level's settings).
 set route_slew_margin 0
+# Hold margin of the post-route repair. Its second whole route moved the top's
+# worst hold by 3.8 ps (run R5), past a margin of 2 ps.
+set eco_hold_margin   2
 
 # ----------------------------------------------------------------------------
 # Routing and finishing

@@ -72,6 +72,10 @@ set place_density_margin 0.40
 # in hand.
 set route_slew_margin 50
 
+# The post-route repair routes the whole top again, which moved its worst
+# hold by 3.8 ps in run R5 (from +3.7 to -0.1 ps at FF); it repairs to 8 ps.
+set eco_hold_margin   8
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
