@@ -98,6 +98,13 @@ set_max_transition -clock_path $clock_slew_max [all_clocks]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$clock_tree_args
 
+# A level may cap the length of clock wires. At the top, the tree builder
+# clustered registers along the 10 um ring column into one leaf 130 um tall,
+# whose far end read 122 ps of clock slew at TT after extraction (run R5).
+if {[info exists clock_max_wire_um]} {
+  repair_clock_nets -max_wire_length $clock_max_wire_um
+}
+
 # ----------------------------------------------------------------------------
 # SRAM clock pins onto the register tree
 # ----------------------------------------------------------------------------

@@ -97,3 +97,6 @@ set scan_partitions   {u_bank0 0 u_bank1 4 u_bank2 8 u_bank3 12 u_frontend 16}
 # 1,136 hold buffers where run R4's had put in 2,840.
 set clock_tree_args    {}
 set clock_leaf_balance 1
+# The ring column's registers came out on one leaf 130 um tall (122 ps of
+# clock slew at TT in run R5); long clock wires are repeated at 50 um.
+set clock_max_wire_um  50
