@@ -131,6 +131,29 @@ targets-bad:
 	BUILD_DIR=$(BUILD_DIR) OPENROAD=$(OPENROAD) STA=$(STA) tests/cases/targets/run.sh
 
 # ----------------------------------------------------------------------------
+# The top's share of the static IR drop
+# ----------------------------------------------------------------------------
+# The sign-off command's drop analysis of the top draws each partition's whole
+# current from one node of its supply pin, so the top's share, from its M7
+# pins to the V5 vias on the partitions' M5 straps, is solved by an own
+# script. The powers are the sign-off command's figures (runs/signoff.csv:
+# each partition's, and the top's total less its partitions'). The bad copy
+# triples the front end's power and must fail.
+TOP_IR_BANK_MW     ?= 35.07
+TOP_IR_FRONTEND_MW ?= 20.0
+TOP_IR_TOP_MW      ?= 2.4
+TOP_IR_ARGS         = $(BUILD_DIR)/msix_top/6_final.odb $(BUILD_DIR)/msix_bank/6_final.odb \
+                      $(BUILD_DIR)/msix_frontend/6_final.odb --bank-mw $(TOP_IR_BANK_MW) --top-mw $(TOP_IR_TOP_MW)
+
+.PHONY: top-ir top-ir-bad
+top-ir:
+	$(OPENROAD) -python -exit flow/checks/top_ir.py $(TOP_IR_ARGS) --frontend-mw $(TOP_IR_FRONTEND_MW)
+
+top-ir-bad:
+	! $(OPENROAD) -python -exit flow/checks/top_ir.py $(TOP_IR_ARGS) \
+	  --frontend-mw $$(awk "BEGIN { print 3 * $(TOP_IR_FRONTEND_MW) }")
+
+# ----------------------------------------------------------------------------
 # Full sign-off of every level, with the project's own checks
 # ----------------------------------------------------------------------------
 # Hours long and outside CI. Every level is built to GDS, the sign-off command
@@ -146,5 +169,6 @@ signoff: gds views
 	$(MAKE) scan SCAN_STAGE=6_final || status=1; \
 	$(MAKE) flat-timing FLAT_STAGE=6_final || status=1; \
 	$(MAKE) targets TARGETS_STAGE=6_final || status=1; \
+	$(MAKE) top-ir || status=1; \
 	$(MAKE) -C tests four_state BUILD_DIR=$(abspath $(BUILD_DIR))/tests || status=1; \
 	exit $$status
