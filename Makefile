@@ -140,7 +140,7 @@ targets-bad:
 # each partition's, and the top's total less its partitions'). The bad copy
 # triples the front end's power and must fail.
 TOP_IR_BANK_MW     ?= 35.07
-TOP_IR_FRONTEND_MW ?= 20.0
+TOP_IR_FRONTEND_MW ?= 10.646
 TOP_IR_TOP_MW      ?= 2.4
 TOP_IR_ARGS         = $(BUILD_DIR)/msix_top/6_final.odb $(BUILD_DIR)/msix_bank/6_final.odb \
                       $(BUILD_DIR)/msix_frontend/6_final.odb --bank-mw $(TOP_IR_BANK_MW) --top-mw $(TOP_IR_TOP_MW)

@@ -19,3 +19,23 @@ msix_bank,setup_slack_ns,0.002015
 msix_bank,synth_cells,13005
 msix_bank,timed_endpoints,18056
 msix_bank,wire_length_um,139634
+msix_frontend,bench_cycles,4822
+msix_frontend,bench_max_latency_cycles,10
+msix_frontend,bench_messages_per_cycle,1
+msix_frontend,bench_mixed_messages_per_cycle,0.972
+msix_frontend,bench_mixed_request_share,0.028
+msix_frontend,bench_single_bank_messages_per_cycle,1
+msix_frontend,bench_workload_end_ns,4534.4
+msix_frontend,bench_workload_start_ns,2310.4
+msix_frontend,cell_area_um2,2699.97
+msix_frontend,core_area_um2,4607.41
+msix_frontend,die_area_um2,4660.72
+msix_frontend,excepted_endpoints,0
+msix_frontend,exceptions,2
+msix_frontend,hold_slack_ns,0.003797
+msix_frontend,period_ns,1.111
+msix_frontend,power_mw,10.646
+msix_frontend,setup_slack_ns,-0.010556
+msix_frontend,synth_cells,12277
+msix_frontend,timed_endpoints,15760
+msix_frontend,wire_length_um,103649

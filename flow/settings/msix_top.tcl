@@ -25,6 +25,11 @@ set strip_height      20.0
 set arm_column        4.5
 set utilization_max   0.54
 set max_layer         M7
+# The rows stop 0.216 um short of each partition, outside the 0.1 um wire
+# keepout ring around it (see the floorplan step): rows up to the edge put
+# their rails and end caps under the ring, and the grid could not reach them
+# (PSM-0069, run R5).
+set row_halo_x        0.216
 
 # ----------------------------------------------------------------------------
 # Pins
