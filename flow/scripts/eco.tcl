@@ -89,11 +89,30 @@ global_route -start_incremental
 # 50 minutes). Only true misses are repaired, with a small hold margin; the
 # flow's margins before routing cover flat timing at the top. The hold
 # margin is the level's (eco_hold_margin).
+# A mode is repaired only where it has a true miss (negative slack, or a
+# slew or capacitance over its limit); the repair then keeps the margins. A
+# margin alone would start a whole second route for a block that meets its
+# limits.
 set eco_setup_margin 0
-repair_design
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
-  -max_buffer_percent $hold_buffer_percent
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}$setup_repair_args
+proc true_misses {} {
+  set misses 0
+  if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+    set misses 1
+  }
+  if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+    set misses 1
+  }
+  return $misses
+}
+
+if {[true_misses]} {
+  repair_design
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
+    -max_buffer_percent $hold_buffer_percent
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}$setup_repair_args
+} else {
+  puts "ECO: no true miss in func mode"
+}
 report_stage_slack repaired $repair_corners
 
 # ----------------------------------------------------------------------------
@@ -111,7 +130,11 @@ proc read_shift_mode {} {
 }
 
 read_shift_mode
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+if {[sta::worst_slack -min] < 0} {
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+} else {
+  puts "ECO: no hold miss in shift mode"
+}
 report_stage_slack shift $repair_corners
 
 # ----------------------------------------------------------------------------
