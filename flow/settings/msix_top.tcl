@@ -78,8 +78,14 @@ set place_density_margin 0.40
 set route_slew_margin 50
 
 # The post-route repair routes the whole top again, which moved its worst
-# hold by 3.8 ps in run R5 (from +3.7 to -0.1 ps at FF); it repairs to 8 ps.
+# hold by 3.8 ps in a trial (from +3.7 to -0.1 ps at FF); it repairs to 8 ps.
 set eco_hold_margin   8
+# It is off at the top: in run R5 the one true miss after routing was a slew
+# of 330 ps on a port buffer's net, which its design repair did not see
+# (EST-0027: without estimated parasitics it fell back to wire-load models),
+# while the hold margin alone put in 216 buffers and started a second whole
+# route of about 40 minutes. The miss is listed instead.
+set eco_repair        0
 
 # ----------------------------------------------------------------------------
 # Scan
