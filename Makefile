@@ -136,12 +136,13 @@ targets-bad:
 # The sign-off command's drop analysis of the top draws each partition's whole
 # current from one node of its supply pin, so the top's share, from its M7
 # pins to the V5 vias on the partitions' M5 straps, is solved by an own
-# script. The powers are the sign-off command's figures (runs/signoff.csv:
-# each partition's, and the top's total less its partitions'). The bad copy
+# script. The powers are the sign-off command's figures: each partition's in
+# runs/signoff.csv (runs R4 and R5), and the top's own cells' from its run R5
+# (the sum of power/instances.tsv without the partitions). The bad copy
 # triples the front end's power and must fail.
 TOP_IR_BANK_MW     ?= 35.07
 TOP_IR_FRONTEND_MW ?= 10.646
-TOP_IR_TOP_MW      ?= 2.4
+TOP_IR_TOP_MW      ?= 3.06
 TOP_IR_ARGS         = $(BUILD_DIR)/msix_top/6_final.odb $(BUILD_DIR)/msix_bank/6_final.odb \
                       $(BUILD_DIR)/msix_frontend/6_final.odb --bank-mw $(TOP_IR_BANK_MW) --top-mw $(TOP_IR_TOP_MW)
 

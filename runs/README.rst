@@ -143,6 +143,28 @@ estimates.
      - 0 router violations; KLayout DRC not run
      - 11,737 cells
      - n/a
+   * - R5
+     - 0090694
+     - msix_frontend
+     - routed, sign-off command: all but setup
+     - -10.6 (sign-off command)
+     - -40.9
+     - +3.8 func FF
+     - 0
+     - 0 (the command's DRC and LVS clean)
+     - 2,699.97
+     - n/a
+   * - R5
+     - 0090694
+     - msix_top
+     - routed, sign-off command: 19 checks pass
+     - +45.8 (sign-off command)
+     - 0
+     - -16.6 shift SS, one path (sign-off command)
+     - 0
+     - 0 (the command's DRC on 173 of 864 windows, LVS clean)
+     - 1,160.54 (own cells)
+     - n/a
 
 Records:
 
@@ -156,3 +178,4 @@ Records:
 * ``route_r2.rst``: the bank rebuilt with port buffers.
 * ``route_r3.rst``: the front end's clock-gate enables and input hold budget; the top's clock trees and strip height.
 * ``route_r4.rst``: the first routed front end and top, and the bank's post-route repair.
+* ``route_r5.rst``: the front end's placement density, reset-port setup and useful skew; the top's clock balance, floorplan grids and IR share; the sign-off runs of the front end and the top.

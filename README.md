@@ -13,7 +13,7 @@ It is built in ASAP7 as four bank partitions (`msix_bank`, eight SRAMs each),
 an event front end (`msix_frontend`, one two-port SRAM) and an L-shaped top
 (`msix_top`).
 
-![Routed top level, run R4](runs/images/msix_top_routed.png)
+![Routed top level, run R5](runs/images/msix_top_routed.png)
 
 ## Status
 
@@ -21,13 +21,29 @@ The RTL is frozen (specification, section 1). The partition outlines are
 72 x 176.54 um for the bank and 68 x 68.54 um for the front end, and the top
 is an L of 310.068 x 268.65 um with the notch corner at (79.11, 198.99).
 
-The bank partition is signed off: its run of the sign-off command gave
-SIGNOFF PASS (run R4, figures recorded in `runs/signoff.csv`). The design as
-a whole is not. The front end's detailed route had not converged after more
-than three hours (one violation left), so it has no final database, and the
-top, routed against proxy views of the partitions, misses setup by 400 ps
-and more, because its clock trees are balanced at the slow corner only. The
-open items stand in `signoff/pending` with their figures.
+Every level is routed to GDS through `make`, and the sign-off command has run
+in full on each (runs R4 and R5). The design as a whole is not signed off:
+
+- The bank partition is signed off: SIGNOFF PASS (run R4).
+- The front end passes every check of the sign-off command but setup: it
+  misses by 10.6 ps at the slow corner, on paths from its reset port into 15
+  flops (run R5).
+- The top meets setup at every corner and hold in func mode. It misses hold
+  by 16.6 ps on one shift path, slew by 10 ps on one port buffer's net, and
+  clock slew at TT on 15 of 972 pins (worst 89.7 ps against 60). Its DRC
+  and LVS pass.
+- The sign-off command's IR-drop analysis of the top cannot serve a
+  hierarchy: it draws each partition's whole power from one node of its
+  supply pin, and reads 5.3% there. That item stays open as a tool item. The
+  project's own check, `make top-ir`, stands in for it: it solves the top's
+  share as the specification splits it, 0.78% against 1.5%.
+- Flat timing across the hierarchy meets setup (+23.3 ps) and hold
+  (+4.5 ps). The skew between the partitions' boundary registers is 33.6 ps
+  at the slow corner, against a budget of 30 ps.
+- The scan flush shifts all 24 chains of the final netlists, and the targets
+  that the command does not measure pass.
+
+Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -36,10 +52,10 @@ Figures that rest on the SRAMs' typical-only Liberty are estimates.
 
 | Target | Goal | Result | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.111 ns | bank +2.0 ps, signed off; front end +4.6 ps after global route; top -399.7 ps (sign-off command, front-end placement view) | R4, 7466b1b |
-| Hold in both modes | met at FF | bank +4.7 ps, signed off; top -52.7 ps at FF into the front end, with 5,578 hold buffers | R4, 7466b1b |
-| Flat boundary paths after placement | setup met, budgets 300/478/778 ps | setup +68.9 ps at func SS; hold -9.8 ps at FF before hold repair | F1, f81d2f7 |
-| Scan chains | at most about 1,200 flops, within one partition and domain | 24 chains, longest 1,034, all shift | C1, 7e7e79a |
+| Core clock at SS, 0.63 V, 100 C | 1.111 ns | bank +2.0 ps, signed off (R4); front end -10.6 ps, from the reset port into 15 flops; top met at every corner (sign-off command) | R4, 7466b1b; R5, 0090694 |
+| Hold in both modes | met at FF | bank +4.7 ps, signed off (R4); front end +3.8 ps; top met in func mode, -16.6 ps on one shift path at SS (sign-off command); the top's tree took 374 hold buffers (R4: 2,840) | R4, 7466b1b; R5, 0090694 |
+| Flat timing across the hierarchy, final netlists | setup and hold met; 30 ps of skew between partitions | setup +23.3 ps at func SS, hold +4.5 ps at FF; skew between the partitions' boundary registers 33.6 ps at SS | R5, 0090694 (`make flat-timing FLAT_STAGE=6_final`) |
+| Scan chains | at most about 1,200 flops, within one partition and domain | 24 chains, 21,232 flops, all shift on the final netlists | R5, 0090694 (`make scan SCAN_STAGE=6_final`) |
 | Throughput | 1.0 message per cycle | 1.000 (`+test=workload`) | B1, 1789f51 |
 | Uncontended latency | <= 13 cycles | 10 (`+test=latency`) | B1, 1789f51 |
 | One message per cycle into one bank at depths 8 and 20 | 1.0 | 1.000 at both depths | B1, 1789f51 |
@@ -47,14 +63,14 @@ Figures that rest on the SRAMs' typical-only Liberty are estimates.
 | Coverage (bar 90%) | lines and branches, in CI | bank and front end 100%; top 99.65% lines, 99.00% branches | CI, f1c67b2 |
 | Uncertainty | 33 ps setup, 8 ps hold | in the constraints of every level and mode | early sign-off in CI |
 | Port budgets | events 600 ps, transaction layer 450 ps, ring 4 ns | in the top's constraints | early sign-off in CI |
-| SLVT share | <= 35% of cells | bank 0.1% routed; front end and top 0% placed | `make targets`, R4 |
+| SLVT share | <= 35% of cells | bank 0.1%, front end 3.4%, top 4.3%, whole block 1.0% (final databases) | R5, 0090694 (`make targets`) |
 | Partition utilization at RTL freeze | 54% | bank 53.3%, front end 52.7% | P1 and R3, 0388c7e |
-| Channels between partitions | <= 10 um | 4.99, 9.98 and 4.99 um; the strip (21.4 um) holds top logic | R3, 17a7922 |
-| Static IR drop | 1.5% per partition, 1.5% top | bank 0.366%, fed at the top's M6 crossings (estimate on the SRAMs' given powers); front end and top not run | R4, 7466b1b |
-| Routing layers | partitions M1-M5, top M1-M7 | bank and top routed within them; the front end's route unfinished | R4, 7466b1b |
+| Channels between partitions | <= 10 um | 4.896, 9.648 and 4.896 um after the partitions moved onto the top's grids; the strip (20.0 um) holds top logic | R5, 0090694 (`make targets`) |
+| Static IR drop | 1.5% per partition, 1.5% top | bank 0.366%, front end 1.24% (VDD) and 1.15% (VSS) at their M6 crossings (sign-off command); top 0.782% by `make top-ir` (the command reads 5.33% at one node of a bank's pin, a tool item); estimates on the SRAMs' given powers | R4, 7466b1b; R5, 0090694 |
+| Routing layers | partitions M1-M5, top M1-M7 | every level routed within them, no router violation | R4, R5 |
 | Size (estimate) | about 110,000 cells, 33 SRAMs | 69,189 cells synthesized, 33 SRAMs; bank 13,005 at depth 20, front end 12,277, top 4,892 | S1 and R3 |
-| Power, sustained workload | reported | bank 35.07 mW at TT (estimate on the SRAMs' given powers) | R4, 7466b1b |
-| DRC and LVS | clean | bank clean | R4, 7466b1b |
+| Power, sustained workload | reported | bank 35.07 mW, front end 10.65 mW, top's own cells 3.06 mW at TT; 154.0 mW for the block (the top's run) (estimates on the SRAMs' given powers) | R4, 7466b1b; R5, 0090694 |
+| DRC and LVS | clean | every level clean in the sign-off command (its deck on sampled windows: 173 of the top's 864); LVS traced to the partitions' pins at the top | R4, 7466b1b; R5, 0090694 |
 | ECO revision | one message when a replay and an event meet | not started | open |
 
 The design comes out at 63% of the cell estimate with the queue depth at 20,
@@ -101,12 +117,15 @@ sign-off of every level.
 | `make scan` | scan shift through every chain of the flat netlist (`make scan-cut` must fail) |
 | `make flat-timing` | flat timing of the top with every partition's netlist (stage set by `FLAT_STAGE`) |
 | `make targets` | utilization, channel and SLVT targets on every level (`make targets-bad` must fail on each) |
-| `make signoff` | every level to GDS and views, the sign-off command on each, then the scan flush, flat timing, targets and four-state run |
+| `make top-ir` | the top's share of the static IR drop, from its M7 pins to the partitions' V5 vias (`make top-ir-bad` must fail) |
+| `make signoff` | every level to GDS and views, the sign-off command on each, then the scan flush, flat timing, targets, the top's IR share and the four-state run |
 
 The sign-off command does not trace scan chains, time the hierarchy flat or
 measure utilization, channels and the SLVT share; the project's own scripts
-above do. The stage `eco` repairs the last misses on the routed database;
-any change there routes the block again, so the front end, whose detailed
-route takes about two hours, lists its misses instead.
+above do. Its IR-drop analysis of the top puts each partition's power on one
+node (a tool item in `signoff/pending`), so `make top-ir` stands in for the
+top's share. The stage `eco` repairs the last true misses on the routed
+database; any change there routes the block again, so the front end and the
+top list their misses instead (run R5).
 
 Build outputs go to `build/`.
