@@ -537,8 +537,8 @@ msg_addr          out  62     head message address [63:2]
 msg_data          out  32     head message data
 msg_function      out  11     head message function
 msg_push          out  1      a message entered the queue at this decide edge
-cpl_valid         out  1      table-read or PBA result, at the decide edge E7
-cpl_data          out  64     table-read qword, or PBA bits in [15:0]
+cpl_data          out  64     table-read qword, or PBA bits in [15:0], at the
+                              decide edge E7
 cpl_error         out  1      parity error in a table read
 err_parity        out  1      parity error pulse
 err_parity_entry  out  10     entry of that error
@@ -569,29 +569,34 @@ credit_return        in      8      bank b at [2b+1:2b]
 credit_defer         in      4      bank b at [b]
 credit_cpl           in      1      one completion slot freed (tl_cpl transferred)
 cpl_valid            out     1      read descriptor, at the same edge (E7) as the
-                                    banks' cpl_valid for the same read
+                                    banks' cpl_data for the same read
 cpl_tag              out     8      tag of the read
 cpl_kind             out     2      0 table read, 1 PBA read, 2 local data,
                                     3 unsupported
 cpl_bank             out     2      bank of a table read
-cpl_shift            out     6      PBA read: base index [5:0]
-cpl_count            out     7      PBA read: vector count of the function (64 or 2)
-cpl_data             out     64     control-word read data
+cpl_pair_shift       out     5      PBA read: base index [5:1], whose bit 0 is
+                                    always 0
+cpl_is_pf            out     1      PBA or control-word read of the PF (64 vectors)
+                                    rather than a VF (2 vectors)
+cpl_enable           out     1      control-word read: Enable
+cpl_fmask            out     1      control-word read: Function Mask
 err_evt_drop         out     1      event dropped
 err_req_unsupported  out     1      unsupported request
 err_inject_req       in      1      arm one parity error on the next table write
 err_inject_armed     out     1      an injection is armed and not yet used
 ===================  ======  =====  ==================================================
 
-A PBA read is sent to all four banks in one slot (disp_valid = 4'hF).
+A PBA read is sent to all four banks in one slot (disp_valid = 4'hF). The top
+builds the control word of a control-word read (section 4.4) from cpl_enable,
+cpl_fmask and the table size that cpl_is_pf selects.
 
 10.3 PBA assembly in the top
 ----------------------------
 
 The top builds a PBA completion from the four banks' 16 bits. Bit 4j + b of a
-64-bit word comes from bit j of bank b. The word is shifted right by
-cpl_shift, and every bit at or above cpl_count is cleared. A VF's qword thus
-holds its two bits at bits 0 and 1.
+64-bit word comes from bit j of bank b. The word is shifted right by twice
+cpl_pair_shift. For a VF (cpl_is_pf low) every bit above bit 1 is then
+cleared, so a VF's qword holds its two bits at bits 0 and 1.
 
 11 ECO revision
 ===============

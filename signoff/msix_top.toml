@@ -69,17 +69,6 @@ scheme = "qualified"
 from   = ["ring_request_bit", "ring_request_write", "ring_request_address"]
 reason = "request fields held by the ring client until the acknowledge, read on the synchronized request"
 
-# The front end's completion word has constant bits: a function has 64 or 2
-# vectors, so cpl_count[5:2] and [0] are always 0, and the control word
-# leaves bits 13 to 6 of cpl_data at 0, as it does bits 63 to 16. The front
-# end drives them from tie cells, so its timing view gives them no clock and
-# they read as asynchronous; they never change.
-[[crossing]]
-scheme = "static"
-from   = ["u_frontend.cpl_count", "u_frontend.cpl_data"]
-to     = ["u_completion.capture_count", "u_completion.capture_data"]
-reason = "constant bits of the front end's completion word, driven by tie cells (count 64 or 2; control word bits 13 to 6 and 63 to 16 zero)"
-
 # ----------------------------------------------------------------------------
 # Hardened blocks and macros
 # ----------------------------------------------------------------------------

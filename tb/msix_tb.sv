@@ -4,6 +4,42 @@
 
 `timescale 1ns/1ps
 
+// ============================================================================
+// Macro pins of the banks
+// ============================================================================
+
+// The checks bound into the banks and their macros meet here, because a bound
+// instance cannot name the bench. Arrays are [bank][column][pair], with
+// column 0 the 256x64 and column 1 the 256x34. Bank and pair are read from
+// the instance path, which the RTL, the flattened mutants and the netlists
+// all keep (u_bank1, g_pair[1]).
+package msix_tb_macros;
+
+  bit    attached [4][2][4];
+  bit    enable   [4][2][4];
+  bit    write    [4][2][4];
+  string faults   [$];
+
+  function automatic int number_after(string path, string key);
+    int value;
+    value = -1;
+    for (int i = 0; i + key.len() < path.len(); i++) begin
+      if (path.substr(i, i + key.len() - 1) == key) begin
+        for (int j = i + key.len(); j < path.len(); j++) begin
+          byte character;
+          character = path[j];
+          if (character < 8'd48 || character > 8'd57)
+            break;
+          value = (value < 0 ? 0 : 10 * value) + (character - 8'd48);
+        end
+        return value;
+      end
+    end
+    return -1;
+  endfunction
+
+endpackage
+
 module msix_tb;
 
   // ==========================================================================
@@ -3612,6 +3648,12 @@ module msix_tb;
   assign scan_en = 1'b0;
   assign scan_in = '0;
 
+  // Macro enable faults, pushed at rising edges by the bound checks
+  always @(negedge clk) begin
+    while (msix_tb_macros::faults.size() > 0)
+      bench::fail(msix_tb_macros::faults.pop_front());
+  end
+
   // ==========================================================================
   // Register ring
   // ==========================================================================
@@ -3630,3 +3672,201 @@ module msix_tb;
   initial bench::run();
 
 endmodule
+
+// ============================================================================
+// Macro enables of one bank against its operations
+// ============================================================================
+
+// Bound into every msix_bank, with the operations taken from its disp_
+// inputs. The due accesses and the macro pins are both sampled at the falling
+// edge, where they stand for the next rising edge, and compared at that edge.
+module msix_tb_macro_check (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       disp_valid,
+  input logic [2:0] disp_op,
+  input logic [9:0] disp_entry,
+  input logic       disp_qword
+);
+
+  localparam logic [2:0] OP_EVENT    = 3'd1;
+  localparam logic [2:0] OP_REPLAY   = 3'd2;
+  localparam logic [2:0] OP_TWRITE   = 3'd3;
+  localparam logic [2:0] OP_TREAD    = 3'd4;
+  localparam int         INIT_CYCLES = 256;
+  localparam int         WRITE_DELAY = 4;
+
+  int         bank;
+  bit         judging;
+  bit         judge_edge;
+  bit         attachment_checked;
+  int         init_left;
+  bit         read_valid;
+  logic [1:0] read_pair;
+  bit         write_valid  [WRITE_DELAY];
+  bit         write_column [WRITE_DELAY];
+  logic [1:0] write_pair   [WRITE_DELAY];
+  bit         due_enable   [2][4];
+  bit         due_write    [2][4];
+  string      wrong;
+
+  initial begin
+    bank               = msix_tb_macros::number_after($sformatf("%m"), "u_bank");
+    judging            = 1'b0;
+    judge_edge         = 1'b0;
+    attachment_checked = 1'b0;
+    init_left          = 0;
+    read_valid         = 1'b0;
+    for (int stage = 0; stage < WRITE_DELAY; stage++)
+      write_valid[stage] = 1'b0;
+    if (bank < 0 || bank > 3)
+      msix_tb_macros::faults.push_back($sformatf("macro check %m: no bank number in the instance path"));
+  end
+
+  always @(negedge clk) begin
+
+    // Accesses due at the next rising edge
+    for (int column = 0; column < 2; column++) begin
+      for (int pair = 0; pair < 4; pair++) begin
+        due_enable[column][pair] = init_left > 0;
+        due_write[column][pair]  = init_left > 0;
+      end
+    end
+    if (init_left == 0 && read_valid) begin
+      due_enable[0][read_pair] = 1'b1;
+      due_enable[1][read_pair] = 1'b1;
+    end
+    if (init_left == 0 && write_valid[WRITE_DELAY - 1]) begin
+      if (read_valid)
+        msix_tb_macros::faults.push_back($sformatf("bank %0d: a read and a table-write write-back fall on one edge",
+                                                   bank));
+      due_enable[write_column[WRITE_DELAY - 1]][write_pair[WRITE_DELAY - 1]] = 1'b1;
+      due_write[write_column[WRITE_DELAY - 1]][write_pair[WRITE_DELAY - 1]]  = 1'b1;
+    end
+    judge_edge = judging;
+
+    // Operation loaded into E4 at the next rising edge
+    for (int stage = WRITE_DELAY - 1; stage > 0; stage--) begin
+      write_valid[stage]  = write_valid[stage - 1];
+      write_column[stage] = write_column[stage - 1];
+      write_pair[stage]   = write_pair[stage - 1];
+    end
+    read_valid      = disp_valid && (disp_op == OP_EVENT || disp_op == OP_REPLAY || disp_op == OP_TWRITE
+                                     || disp_op == OP_TREAD);
+    read_pair       = disp_entry[9:8];
+    write_valid[0]  = disp_valid && disp_op == OP_TWRITE;
+    write_column[0] = disp_qword;
+    write_pair[0]   = disp_entry[9:8];
+
+    // A reset edge clears the pipeline and starts initialization again
+    if (!rst_n) begin
+      judging    = bank >= 0 && bank <= 3;
+      init_left  = INIT_CYCLES;
+      read_valid = 1'b0;
+      for (int stage = 0; stage < WRITE_DELAY; stage++)
+        write_valid[stage] = 1'b0;
+    end
+    else if (init_left > 0) begin
+      init_left--;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (judge_edge) begin
+
+      // Every macro of the bank carries its probe
+      if (!attachment_checked) begin
+        attachment_checked = 1'b1;
+        for (int column = 0; column < 2; column++) begin
+          for (int pair = 0; pair < 4; pair++) begin
+            if (!msix_tb_macros::attached[bank][column][pair])
+              msix_tb_macros::faults.push_back($sformatf("bank %0d: no probe on the %s of pair %0d", bank,
+                                                         column == 0 ? "256x64" : "256x34", pair));
+          end
+        end
+      end
+
+      // Enable must match, and write enable wherever the macro is enabled
+      wrong = "";
+      for (int column = 0; column < 2; column++) begin
+        for (int pair = 0; pair < 4; pair++) begin
+          if (msix_tb_macros::enable[bank][column][pair] != due_enable[column][pair]
+              || (due_enable[column][pair] && msix_tb_macros::write[bank][column][pair] != due_write[column][pair]))
+            wrong = {wrong, $sformatf(" %s pair %0d enable %0b write %0b (expected %0b %0b);",
+                                      column == 0 ? "256x64" : "256x34", pair,
+                                      msix_tb_macros::enable[bank][column][pair],
+                                      msix_tb_macros::write[bank][column][pair], due_enable[column][pair],
+                                      due_write[column][pair])};
+        end
+      end
+      if (wrong != "")
+        msix_tb_macros::faults.push_back($sformatf("bank %0d macro pins:%s", bank, wrong));
+    end
+  end
+
+endmodule
+
+// ============================================================================
+// Pins of one table macro
+// ============================================================================
+
+module msix_tb_macro_pins (
+  input logic clk,
+  input logic column,
+  input logic enable,
+  input logic write_enable
+);
+
+  int bank;
+  int pair;
+
+  initial begin
+    bank = msix_tb_macros::number_after($sformatf("%m"), "u_bank");
+    pair = msix_tb_macros::number_after($sformatf("%m"), "g_pair[");
+    if (bank < 0 || bank > 3 || pair < 0 || pair > 3)
+      msix_tb_macros::faults.push_back($sformatf("macro probe %m: no bank or pair in the instance path"));
+  end
+
+  always @(negedge clk) begin
+    if (bank >= 0 && bank <= 3 && pair >= 0 && pair <= 3) begin
+      msix_tb_macros::attached[bank][column][pair] = 1'b1;
+      msix_tb_macros::enable[bank][column][pair]   = enable;
+      msix_tb_macros::write[bank][column][pair]    = write_enable;
+    end
+  end
+
+endmodule
+
+// ============================================================================
+// Checks bound into the design
+// ============================================================================
+
+// The binds reach inside the design, which the sign-off bench must not do, so
+// only the extra bench that defines MSIX_MACRO_CHECK builds them. Without
+// them the two modules above stand unused.
+`ifdef MSIX_MACRO_CHECK
+
+bind msix_bank msix_tb_macro_check u_macro_check (
+  .clk        (clk),
+  .rst_n      (rst_n),
+  .disp_valid (disp_valid),
+  .disp_op    (disp_op),
+  .disp_entry (disp_entry),
+  .disp_qword (disp_qword)
+);
+
+bind fakeram_256x64 msix_tb_macro_pins u_macro_pins (
+  .clk          (clk),
+  .column       (1'b0),
+  .enable       (ce_in),
+  .write_enable (we_in)
+);
+
+bind fakeram7_256x34 msix_tb_macro_pins u_macro_pins (
+  .clk          (clk),
+  .column       (1'b1),
+  .enable       (ce_in),
+  .write_enable (we_in)
+);
+
+`endif

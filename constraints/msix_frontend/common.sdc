@@ -58,8 +58,14 @@ set outside [at_mean_arrival clk]
 set budget  [expr {round(0.7 * $clk_period)}]
 set earliest [expr {round(0.02 * $clk_period)}]
 
-# Reset, already synchronous to clk
-set_input_delay  {*}$outside -max $budget [get_ports rst_n]
+# Reset, already synchronous to clk. The top drives each partition's reset
+# from a register of its own, whose path reached the partitions' first cells
+# 174 to 251 ps after their registers' mean clock at SS (run R5), so the
+# reset takes 40% of the period outside and its tree inside gets the rest. At 70% the reset reached
+# the front end's 3,720 flops through seven buffer stages and missed setup
+# by 10.6 ps (run R5).
+set reset_budget [expr {round(0.4 * $clk_period)}]
+set_input_delay  {*}$outside -max $reset_budget [get_ports rst_n]
 set_input_delay  {*}$outside -min $earliest [get_ports rst_n]
 
 # Event sources

@@ -32,7 +32,6 @@ module msix_bank
   output logic [10:0] msg_function,
   output logic        msg_push,
 
-  output logic        cpl_valid,
   output logic [63:0] cpl_data,
   output logic        cpl_error,
 
@@ -246,7 +245,6 @@ module msix_bank
     .e7_function        (e7_function),
     .unsent_credit      (unsent_credit),
     .credit_defer       (credit_defer),
-    .cpl_valid          (cpl_valid),
     .cpl_data           (cpl_data),
     .cpl_error          (cpl_error),
     .err_parity         (err_parity)

@@ -64,7 +64,6 @@ module msix_bank_decide
 
   output logic        unsent_credit,
   output logic        credit_defer,
-  output logic        cpl_valid,
   output logic [63:0] cpl_data,
   output logic        cpl_error,
   output logic        err_parity
@@ -185,7 +184,6 @@ module msix_bank_decide
       e7_send      <= 1'b0;
       e7_writeback <= 1'b0;
       credit_defer <= 1'b0;
-      cpl_valid    <= 1'b0;
       cpl_error    <= 1'b0;
       err_parity   <= 1'b0;
     end else begin
@@ -193,7 +191,6 @@ module msix_bank_decide
       e7_send      <= send;
       e7_writeback <= e6_twrite;
       credit_defer <= unmask_hit && parity_ok && !spare_available;
-      cpl_valid    <= e6_tread || e6_pba;
       cpl_error    <= read_error;
       err_parity   <= parity_error;
     end

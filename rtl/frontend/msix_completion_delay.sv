@@ -14,7 +14,7 @@ module msix_completion_delay
   input  logic [7:0]  in_tag,
   input  logic [1:0]  in_kind,
   input  logic [1:0]  in_bank,
-  input  logic [5:0]  in_shift,
+  input  logic [4:0]  in_pair_shift,
   input  logic        in_is_pf,
   input  logic        in_enable,
   input  logic        in_fmask,
@@ -24,14 +24,15 @@ module msix_completion_delay
   output logic [7:0]  cpl_tag,
   output logic [1:0]  cpl_kind,
   output logic [1:0]  cpl_bank,
-  output logic [5:0]  cpl_shift,
-  output logic [6:0]  cpl_count,
-  output logic [63:0] cpl_data
+  output logic [4:0]  cpl_pair_shift,
+  output logic        cpl_is_pf,
+  output logic        cpl_enable,
+  output logic        cpl_fmask
 );
 
   // Registers at E3, E4, E5 and E6; the outputs are the E7 register
   localparam int STAGES = 4;
-  localparam int WIDTH  = 21;
+  localparam int WIDTH  = 20;
 
   logic [STAGES-1:0]            stage_valid;
   logic [STAGES-1:0][WIDTH-1:0] stage_payload;
@@ -48,7 +49,7 @@ module msix_completion_delay
 
     if (stage == 0) begin : g_first
       assign load   = in_valid;
-      assign source = {in_tag, in_kind, in_bank, in_shift, in_is_pf, in_enable, in_fmask};
+      assign source = {in_tag, in_kind, in_bank, in_pair_shift, in_is_pf, in_enable, in_fmask};
     end else begin : g_next
       assign load   = stage_valid[stage-1];
       assign source = stage_payload[stage-1];
@@ -83,20 +84,14 @@ module msix_completion_delay
   logic [7:0]  last_tag;
   logic [1:0]  last_kind;
   logic [1:0]  last_bank;
-  logic [5:0]  last_shift;
+  logic [4:0]  last_pair_shift;
   logic        last_is_pf;
   logic        last_enable;
   logic        last_fmask;
   logic        output_clk;
-  logic [6:0]  vector_count;
-  logic [15:0] control_word;
 
-  assign {last_tag, last_kind, last_bank, last_shift, last_is_pf, last_enable, last_fmask}
+  assign {last_tag, last_kind, last_bank, last_pair_shift, last_is_pf, last_enable, last_fmask}
       = stage_payload[STAGES-1];
-
-  // Control word: Enable, Function Mask and table size minus one
-  assign vector_count = last_is_pf ? 7'(PF_VECTORS) : 7'(VF_VECTORS);
-  assign control_word = {last_enable, last_fmask, 3'd0, 11'(vector_count - 7'd1)};
 
   clock_gate u_output_gate (
     .clk         (clk),
@@ -106,11 +101,12 @@ module msix_completion_delay
   );
 
   always_ff @(posedge output_clk) begin
-    cpl_tag   <= last_tag;
-    cpl_bank  <= last_bank;
-    cpl_shift <= last_shift;
-    cpl_count <= vector_count;
-    cpl_data  <= (last_kind == CPL_LOCAL) ? {48'd0, control_word} : 64'd0;
+    cpl_tag        <= last_tag;
+    cpl_bank       <= last_bank;
+    cpl_pair_shift <= last_pair_shift;
+    cpl_is_pf      <= last_is_pf;
+    cpl_enable     <= last_enable;
+    cpl_fmask      <= last_fmask;
   end
 
   always_ff @(posedge clk) begin

@@ -50,9 +50,10 @@ module msix_frontend
   output logic [7:0]   cpl_tag,
   output logic [1:0]   cpl_kind,
   output logic [1:0]   cpl_bank,
-  output logic [5:0]   cpl_shift,
-  output logic [6:0]   cpl_count,
-  output logic [63:0]  cpl_data,
+  output logic [4:0]   cpl_pair_shift,
+  output logic         cpl_is_pf,
+  output logic         cpl_enable,
+  output logic         cpl_fmask,
 
   // Errors
   output logic         err_evt_drop,
@@ -284,25 +285,28 @@ module msix_frontend
   // ==========================================================================
   // Read descriptors (E3 to E7)
   // ==========================================================================
+  // A PBA read's base index is 0 for the PF and even for every VF, so its
+  // bit 0 is not carried and the top shifts by whole pairs.
   msix_completion_delay u_completion (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (read_valid),
-    .in_tag    (read_tag),
-    .in_kind   (read_kind),
-    .in_bank   (read_bank),
-    .in_shift  (read_shift),
-    .in_is_pf  (read_is_pf),
-    .in_enable (read_state_enable),
-    .in_fmask  (read_state_fmask),
-    .cpl_valid (cpl_valid),
-    .cpl_tag   (cpl_tag),
-    .cpl_kind  (cpl_kind),
-    .cpl_bank  (cpl_bank),
-    .cpl_shift (cpl_shift),
-    .cpl_count (cpl_count),
-    .cpl_data  (cpl_data)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .in_valid       (read_valid),
+    .in_tag         (read_tag),
+    .in_kind        (read_kind),
+    .in_bank        (read_bank),
+    .in_pair_shift  (read_shift[5:1]),
+    .in_is_pf       (read_is_pf),
+    .in_enable      (read_state_enable),
+    .in_fmask       (read_state_fmask),
+    .cpl_valid      (cpl_valid),
+    .cpl_tag        (cpl_tag),
+    .cpl_kind       (cpl_kind),
+    .cpl_bank       (cpl_bank),
+    .cpl_pair_shift (cpl_pair_shift),
+    .cpl_is_pf      (cpl_is_pf),
+    .cpl_enable     (cpl_enable),
+    .cpl_fmask      (cpl_fmask)
   );
 
 endmodule

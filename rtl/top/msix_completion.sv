@@ -13,9 +13,10 @@ module msix_completion
   input  logic [7:0]   cpl_tag,
   input  logic [1:0]   cpl_kind,
   input  logic [1:0]   cpl_bank,
-  input  logic [5:0]   cpl_shift,
-  input  logic [6:0]   cpl_count,
-  input  logic [63:0]  cpl_data,
+  input  logic [4:0]   cpl_pair_shift,
+  input  logic         cpl_is_pf,
+  input  logic         cpl_enable,
+  input  logic         cpl_fmask,
   input  logic [255:0] bank_data,
   input  logic [3:0]   bank_error,
 
@@ -103,13 +104,19 @@ module msix_completion
   logic [63:0] table_data;
   logic        table_error;
   logic [63:0] pba_data;
+  logic [10:0] size_field;
+  logic [63:0] control_word;
   logic [63:0] select_data;
   logic        select_status;
-  logic [5:0]  select_shift;
-  logic [6:0]  select_count;
+  logic [4:0]  select_pair_shift;
+  logic        select_full_word;
 
   assign table_data  = bank_data[64*cpl_bank +: 64];
   assign table_error = bank_error[cpl_bank];
+
+  // Control word: Enable, Function Mask and table size minus one
+  assign size_field   = cpl_is_pf ? 11'(PF_VECTORS - 1) : 11'(VF_VECTORS - 1);
+  assign control_word = {48'd0, cpl_enable, cpl_fmask, 3'd0, size_field};
 
   // PBA interleave: bit 4j+b comes from bit j of bank b
   always_comb begin
@@ -121,22 +128,22 @@ module msix_completion
   end
 
   always_comb begin
-    select_data   = '0;
-    select_status = 1'b0;
-    select_shift  = '0;
-    select_count  = 7'd64;
+    select_data       = '0;
+    select_status     = 1'b0;
+    select_pair_shift = '0;
+    select_full_word  = 1'b1;
     case (cpl_kind)
       CPL_TABLE: begin
         select_data   = table_data;
         select_status = table_error;
       end
       CPL_PBA: begin
-        select_data  = pba_data;
-        select_shift = cpl_shift;
-        select_count = cpl_count;
+        select_data       = pba_data;
+        select_pair_shift = cpl_pair_shift;
+        select_full_word  = cpl_is_pf;
       end
       CPL_LOCAL: begin
-        select_data = cpl_data;
+        select_data = control_word;
       end
       default: begin
         select_status = 1'b1;
@@ -152,8 +159,8 @@ module msix_completion
   logic [63:0]  capture_data;
   logic         capture_status;
   logic [7:0]   capture_tag;
-  logic [5:0]   capture_shift;
-  logic [6:0]   capture_count;
+  logic [4:0]   capture_pair_shift;
+  logic         capture_full_word;
   bank_ahead_t  capture_ahead;
 
   always_ff @(posedge clk) begin
@@ -175,24 +182,25 @@ module msix_completion
   // operation decides per cycle, so there are none, and counting them would
   // only hold the completion longer.
   always_ff @(posedge capture_clk) begin
-    capture_data   <= select_data;
-    capture_status <= select_status;
-    capture_tag    <= cpl_tag;
-    capture_shift  <= select_shift;
-    capture_count  <= select_count;
-    capture_ahead  <= outstanding_next;
+    capture_data       <= select_data;
+    capture_status     <= select_status;
+    capture_tag        <= cpl_tag;
+    capture_pair_shift <= select_pair_shift;
+    capture_full_word  <= select_full_word;
+    capture_ahead      <= outstanding_next;
   end
 
   // --------------------------------------------------------------------------
   // PBA shift and count mask
   // --------------------------------------------------------------------------
+  // The PF's 64 pending bits fill the word, and a VF keeps its two.
   logic [63:0]  shifted_data;
   logic [63:0]  count_mask;
   logic [63:0]  new_data;
   bank_ahead_t  new_ahead;
 
-  assign shifted_data = capture_data >> capture_shift;
-  assign count_mask   = ~({64{1'b1}} << capture_count);
+  assign shifted_data = capture_data >> {capture_pair_shift, 1'b0};
+  assign count_mask   = capture_full_word ? {64{1'b1}} : ~({64{1'b1}} << VF_VECTORS);
   assign new_data     = shifted_data & count_mask;
 
   assign new_ahead = count_down(capture_ahead, transfer);

@@ -94,9 +94,10 @@ module msix_top (
   logic [7:0]  cpl_tag;
   logic [1:0]  cpl_kind;
   logic [1:0]  cpl_bank;
-  logic [5:0]  cpl_shift;
-  logic [6:0]  cpl_count;
-  logic [63:0] cpl_data;
+  logic [4:0]  cpl_pair_shift;
+  logic        cpl_is_pf;
+  logic        cpl_enable;
+  logic        cpl_fmask;
 
   logic        err_evt_drop;
   logic        err_req_unsupported;
@@ -139,9 +140,10 @@ module msix_top (
     .cpl_tag             (cpl_tag),
     .cpl_kind            (cpl_kind),
     .cpl_bank            (cpl_bank),
-    .cpl_shift           (cpl_shift),
-    .cpl_count           (cpl_count),
-    .cpl_data            (cpl_data),
+    .cpl_pair_shift      (cpl_pair_shift),
+    .cpl_is_pf           (cpl_is_pf),
+    .cpl_enable          (cpl_enable),
+    .cpl_fmask           (cpl_fmask),
     .err_evt_drop        (err_evt_drop),
     .err_req_unsupported (err_req_unsupported),
     .err_inject_req      (err_inject_req),
@@ -151,8 +153,9 @@ module msix_top (
   // ==========================================================================
   // Banks
   // ==========================================================================
-  // Bank b drives slice b of each bus below. The banks' own cpl_valid is not
-  // used, because the front end's descriptor names the bank of a table read.
+  // Bank b drives slice b of each bus below. The banks' completion data carry
+  // no valid, because the front end's descriptor arrives at the same edge and
+  // names the bank of a table read.
   logic [3:0]   bank_msg_valid;
   logic [3:0]   bank_msg_ready;
   logic [247:0] bank_msg_addr;
@@ -188,7 +191,6 @@ module msix_top (
     .msg_data         (bank_msg_data[31:0]),
     .msg_function     (bank_msg_function[10:0]),
     .msg_push         (bank_msg_push[0]),
-    .cpl_valid        (),
     .cpl_data         (bank_cpl_data[63:0]),
     .cpl_error        (bank_cpl_error[0]),
     .err_parity       (bank_err_parity[0]),
@@ -219,7 +221,6 @@ module msix_top (
     .msg_data         (bank_msg_data[63:32]),
     .msg_function     (bank_msg_function[21:11]),
     .msg_push         (bank_msg_push[1]),
-    .cpl_valid        (),
     .cpl_data         (bank_cpl_data[127:64]),
     .cpl_error        (bank_cpl_error[1]),
     .err_parity       (bank_err_parity[1]),
@@ -250,7 +251,6 @@ module msix_top (
     .msg_data         (bank_msg_data[95:64]),
     .msg_function     (bank_msg_function[32:22]),
     .msg_push         (bank_msg_push[2]),
-    .cpl_valid        (),
     .cpl_data         (bank_cpl_data[191:128]),
     .cpl_error        (bank_cpl_error[2]),
     .err_parity       (bank_err_parity[2]),
@@ -281,7 +281,6 @@ module msix_top (
     .msg_data         (bank_msg_data[127:96]),
     .msg_function     (bank_msg_function[43:33]),
     .msg_push         (bank_msg_push[3]),
-    .cpl_valid        (),
     .cpl_data         (bank_cpl_data[255:192]),
     .cpl_error        (bank_cpl_error[3]),
     .err_parity       (bank_err_parity[3]),
@@ -317,23 +316,24 @@ module msix_top (
     .clk           (clk),
     .rst_n         (top_rst_n),
     .scan_en       (scan_en),
-    .cpl_valid     (cpl_valid),
-    .cpl_tag       (cpl_tag),
-    .cpl_kind      (cpl_kind),
-    .cpl_bank      (cpl_bank),
-    .cpl_shift     (cpl_shift),
-    .cpl_count     (cpl_count),
-    .cpl_data      (cpl_data),
-    .bank_data     (bank_cpl_data),
-    .bank_error    (bank_cpl_error),
-    .msg_push      (bank_msg_push),
-    .msg_transfer  (msg_transfer),
-    .tl_cpl_valid  (tl_cpl_valid),
-    .tl_cpl_ready  (tl_cpl_ready),
-    .tl_cpl_data   (tl_cpl_data),
-    .tl_cpl_tag    (tl_cpl_tag),
-    .tl_cpl_status (tl_cpl_status),
-    .credit_cpl    (credit_cpl)
+    .cpl_valid      (cpl_valid),
+    .cpl_tag        (cpl_tag),
+    .cpl_kind       (cpl_kind),
+    .cpl_bank       (cpl_bank),
+    .cpl_pair_shift (cpl_pair_shift),
+    .cpl_is_pf      (cpl_is_pf),
+    .cpl_enable     (cpl_enable),
+    .cpl_fmask      (cpl_fmask),
+    .bank_data      (bank_cpl_data),
+    .bank_error     (bank_cpl_error),
+    .msg_push       (bank_msg_push),
+    .msg_transfer   (msg_transfer),
+    .tl_cpl_valid   (tl_cpl_valid),
+    .tl_cpl_ready   (tl_cpl_ready),
+    .tl_cpl_data    (tl_cpl_data),
+    .tl_cpl_tag     (tl_cpl_tag),
+    .tl_cpl_status  (tl_cpl_status),
+    .credit_cpl     (credit_cpl)
   );
 
   // ==========================================================================
