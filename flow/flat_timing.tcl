@@ -552,6 +552,7 @@ foreach level [concat $partitions top] {
     puts $clocks [format "%-12s %-22s %6d %9.1f %9.1f %9.1f" $level $label [llength $pins] $early $mean $late]
     if {$label eq "boundary registers" && $level ne "top"} {
       lappend entry_means $mean
+      set boundary_mean($level) $mean
     }
   }
 }
@@ -573,6 +574,49 @@ close $clocks
 if {$propagated && $skew > $skew_budget} {
   lappend failures [format "clocks: %.1f ps of skew between the partitions' boundary registers, budget %.0f ps" $skew $skew_budget]
 }
+
+# ----------------------------------------------------------------------------
+# Reset budget
+# ----------------------------------------------------------------------------
+# A partition's reset input takes 40% of the period outside the partition,
+# counted from the mean clock arrival at its boundary registers. The top's
+# share of the worst reset path, up to the partition's first cell, must fit
+# in it, since the partition is closed against that budget alone.
+set reset_budget [expr {round(0.4 * $period)}]
+set resets [open $reports/reset.rpt w]
+puts $resets [format "Top's share of the reset path into each partition, ps (budget %.0f)" $reset_budget]
+puts $resets ""
+puts $resets [format "%-12s %10s %10s %10s %9s" level entry clock share slack]
+foreach level $partitions {
+  set pin [get_pins -quiet $level/rst_n]
+  if {[llength $pin] == 0 || ![info exists boundary_mean($level)]} {
+    lappend failures "reset: no rst_n pin or boundary registers in $level"
+    continue
+  }
+  set path_end [find_timing_paths -path_delay max -through $pin -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $path_end] == 0} {
+    lappend failures "reset: no timed path through $level/rst_n"
+    continue
+  }
+  set entry ""
+  foreach point [path_pins $path_end] {
+    if {[owner [lindex $point 0]] eq $level} {
+      set entry [lindex $point 1]
+      break
+    }
+  }
+  if {$entry eq ""} {
+    lappend failures "reset: the path through $level/rst_n never enters $level"
+    continue
+  }
+  set share [expr {$entry - ($propagated ? $boundary_mean($level) : 0.0)}]
+  puts $resets [format "%-12s %10.1f %10.1f %10.1f %9.1f" $level $entry \
+    [expr {$propagated ? $boundary_mean($level) : 0.0}] $share [get_property $path_end slack]]
+  if {$share > $reset_budget} {
+    lappend failures [format "reset: the top takes %.1f ps of %s's reset budget of %.0f ps" $share $level $reset_budget]
+  }
+}
+close $resets
 
 # ----------------------------------------------------------------------------
 # Clock arrival at the ends of each crossing
@@ -659,7 +703,7 @@ close $ends
 # ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
-foreach section {annotation setup hold boundary budget levels electrical clocks crossing_clocks} {
+foreach section {annotation setup hold boundary budget levels electrical clocks reset crossing_clocks} {
   if {![file exists $reports/$section.rpt] || [file size $reports/$section.rpt] == 0} {
     lappend failures "report: $section.rpt missing or empty"
   }

@@ -35,7 +35,8 @@ gplace_inputs     = $(call flow_settings,$(1)) $(call flow_constraints,$(1)) flo
 dplace_inputs     = $(call flow_settings,$(1)) $(call flow_constraints,$(1)) flow/scripts/dplace.tcl \
                     flow/scripts/image.py
 views_inputs      = $(call flow_settings,$(1)) $(call flow_constraints,$(1)) flow/scripts/views.tcl
-eco_inputs        = $(call flow_settings,$(1)) $(call flow_constraints,$(1)) flow/scripts/eco.tcl
+eco_inputs        = $(call flow_settings,$(1)) $(call flow_constraints,$(1)) flow/scripts/eco.tcl \
+                    flow/scripts/eco_lib.tcl flow/scripts/extract.tcl
 cts_inputs        = $(call flow_settings,$(1)) $(call flow_constraints,$(1)) flow/scripts/cts.tcl \
                     flow/scripts/cts_repair.tcl flow/scripts/shift_repair.tcl
 grt_inputs        = $(call flow_settings,$(1)) $(call flow_constraints,$(1)) flow/scripts/grt.tcl \
@@ -163,8 +164,10 @@ $(BUILD_DIR)/$(1)/6_2_grt.odb: $(BUILD_DIR)/$(1)/6_1_cts.odb $(BUILD_DIR)/$(1)/s
 $(BUILD_DIR)/$(1)/6_3_drt.odb: $(BUILD_DIR)/$(1)/6_2_grt.odb $(BUILD_DIR)/$(1)/stamps/drt.sha
 	$$(call flow_tcl,$(1),drt,6_3_drt)
 
-# Repair of the last misses on the extracted routed database
+# Repair of the last misses on the routed database, with parasitics that a
+# session of its own extracts
 $(BUILD_DIR)/$(1)/6_4_eco.odb: $(BUILD_DIR)/$(1)/6_3_drt.odb $(BUILD_DIR)/$(1)/stamps/eco.sha
+	$$(call flow_tcl,$(1),extract,6_4_1_extract,STAGE_IN=6_3_drt)
 	$$(call flow_tcl,$(1),eco,6_4_eco)
 
 $(BUILD_DIR)/$(1)/6_final.odb: $(BUILD_DIR)/$(1)/6_4_eco.odb $(BUILD_DIR)/$(1)/stamps/final.sha

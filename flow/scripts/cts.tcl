@@ -106,6 +106,130 @@ if {[info exists clock_max_wire_um]} {
 }
 
 # ----------------------------------------------------------------------------
+# Leaf drivers
+# ----------------------------------------------------------------------------
+# The wire repair leaves a repeater where the wire reached 50 um, and at the
+# top such a repeater drove 16 of the completion unit's registers spread over
+# 30 x 40 um from one corner of them. Their clock pins read up to 90 ps of
+# slew at TT after extraction (run R5). A buffer that drives registers alone
+# is moved to the middle of its loads, so that its single-load input wire
+# takes the distance. Where the loads span more than clock_leaf_span_um, the
+# leaf is cut in two along its longer side and the second half gets a copy
+# of the driver, fed from the same net, so that the latency stays as it was.
+proc leaf_register_nets {} {
+  set leaves {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net   [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set leaves [$net getName] $net
+    }
+  }
+  return [dict values $leaves]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc load_box {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+               [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+proc place_at_middle {inst iterms} {
+  lassign [load_box $iterms] x0 y0 x1 y1
+  set master [$inst getMaster]
+  $inst setLocation [expr {($x0 + $x1 - [$master getWidth]) / 2}] [expr {($y0 + $y1 - [$master getHeight]) / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+if {[info exists clock_leaf_span_um] && $clock_leaf_span_um > 0} {
+  set span_limit [expr {round($clock_leaf_span_um * $dbu)}]
+  set leaf_master [[ord::get_db] findMaster $clock_root_buffer]
+  set moved 0
+  set split 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set cut 0
+    foreach net [leaf_register_nets] {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set loads {}
+      set register_loads 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+          if {![[[$iterm getInst] getMaster] isSequential] || [[[$iterm getInst] getMaster] isBlock]} {
+            set register_loads 0
+          }
+        }
+      }
+      if {!$register_loads || [llength $loads] == 0} {
+        continue
+      }
+      set inst [$driver getInst]
+      $inst swapMaster $leaf_master
+      lassign [load_box $loads] x0 y0 x1 y1
+      if {[llength $loads] < 4 || max($x1 - $x0, $y1 - $y0) <= $span_limit} {
+        place_at_middle $inst $loads
+        incr moved
+        continue
+      }
+
+      # Cut along the longer side at the median load
+      set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+      set sorted [lsort -integer -index $axis [lmap iterm $loads {concat $iterm [lrange [$iterm getAvgXY] 1 2]}]]
+      set half   [expr {[llength $sorted] / 2}]
+      set first  [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]
+      set second [lmap entry [lrange $sorted $half end] {lindex $entry 0}]
+      set input_net ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set input_net [$iterm getNet]
+        }
+      }
+      set copy     [odb::dbInst_create $block $leaf_master leafsplit_${pass}_$split]
+      set copy_net [odb::dbNet_create $block leafsplit_net_${pass}_$split]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect $input_net
+      [$copy findITerm Y] connect $copy_net
+      foreach iterm $second {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      place_at_middle $inst $first
+      place_at_middle $copy $second
+      incr split
+      incr cut
+    }
+    if {$cut == 0} {
+      break
+    }
+  }
+  adopt_fence_cells
+  detailed_placement
+  puts "Leaf drivers: $moved moved to the middle of their registers, $split leaves cut in two"
+}
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins onto the register tree
 # ----------------------------------------------------------------------------
 # The candidates are the buffers reached from the clock net through buffers
@@ -374,10 +498,10 @@ if {[llength $partition_clocks] > 0} {
 # Partition balance
 # ----------------------------------------------------------------------------
 # Latency is the mean arrival at the top's registers, and for a partition the
-# arrival at its pin plus the middle of its view's insertion delays. Balanced
-# to the longest insertion, the top's registers came out 30 ps late against
-# the partitions' port registers, which sit near their mean, and hold repair
-# put 800 buffers into the crowded strip. The partitions' tree has long
+# arrival at its pin plus the mean insertion delay of its boundary registers,
+# which its views stage writes for each corner. Balanced to the longest
+# insertion, the top's registers came out 30 ps late against the partitions'
+# port registers, and hold repair put 800 buffers into the crowded strip. The partitions' tree has long
 # repeated wires, whose delay scales less with the corner than the cells of
 # the registers' tree, so each side's latency is taken as the sum of its slow
 # and fast latencies: a side that is late at one corner is then early by
@@ -387,18 +511,14 @@ if {[llength $partition_clocks] > 0} {
 # delay cell is a lightly loaded SLVT BUFx16f, whose delay scales least with
 # the corner (16.6 ps at SS, 11.5 at FF in the kit's tables), since the
 # partitions' side scales less than the registers' tree.
-proc clock_tree_path {lib_file} {
-  set channel [open $lib_file]
+proc boundary_insertion {clock_file} {
+  set channel [open $clock_file]
   set text    [read $channel]
   close $channel
-  foreach bound {min max} {
-    set pattern [format {%s_clock_tree_path;.*?cell_rise\(scalar\) *\{\s*values\("([0-9.]+)"\)} $bound]
-    if {![regexp $pattern $text -> value]} {
-      error "no ${bound}_clock_tree_path in $lib_file"
-    }
-    set path($bound) $value
+  if {![regexp {mean_arrival_ps ([-0-9.]+)} $text -> value]} {
+    error "no mean_arrival_ps in $clock_file"
   }
-  return [expr {($path(min) + $path(max)) / 2.0}]
+  return $value
 }
 
 if {[llength $partition_clocks] > 0} {
@@ -408,7 +528,7 @@ if {[llength $partition_clocks] > 0} {
     set master [[$part getMaster] getName]
     foreach corner {SS FF} {
       dict set insertion [$part getName] $corner \
-        [clock_tree_path $root_build/$master/$partition_views/${master}_$corner.lib]
+        [boundary_insertion $root_build/$master/$partition_views/${master}_$corner.clock]
     }
   }
   set register_pins {}
@@ -477,5 +597,26 @@ if {[llength $partition_clocks] > 0} {
 
 adopt_fence_cells
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Clock pin slew
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+set slews {}
+foreach pin [all_registers -clock_pins] {
+  lappend slews [list [get_property $pin slew_max_rise] [get_full_name $pin]]
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+set over 0
+foreach entry $slews {
+  if {[lindex $entry 0] > $clock_slew_max} {
+    incr over
+  }
+}
+puts [format "Clock pin slew at SS, placement estimate: worst %.1f ps at %s, %d pins over %d ps" \
+  {*}[lindex $slews 0] $over $clock_slew_max]
+foreach entry [lrange $slews 0 4] {
+  puts [format "  %6.1f ps  %s" {*}$entry]
+}
 
 write_db $build/6_1_1_tree.odb

@@ -38,6 +38,7 @@ write_verilog -remove_cells $physical_only $build/6_final.v
 # ----------------------------------------------------------------------------
 # The kit's extraction rules have one process corner, which serves every
 # timing corner.
+set_signoff_via_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/6_final.spef

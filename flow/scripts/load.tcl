@@ -111,6 +111,28 @@ proc read_routed_stage {odb corners mode parasitics} {
   read_sdc constraints/$level/$mode.sdc
 }
 
+# A scan input's budget counts from the registers' mean clock arrival, and a
+# chain's first register can be clocked well after it. In the repair
+# sessions of shift mode, every scan input of a level with a margin arrives
+# that much earlier at its minimum, so that hold repair leaves that much
+# room; the constraints that sign-off reads stay as they are. The level's
+# shift constraints name the inputs and their clock references.
+proc tighten_scan_in_hold {} {
+  global scan_in_hold_margin
+  if {$scan_in_hold_margin <= 0} {
+    return
+  }
+  foreach name {core_outside core_scan_in ring_outside} {
+    if {![info exists ::$name]} {
+      error "tighten_scan_in_hold: the shift constraints set no $name"
+    }
+  }
+  set earliest [expr {-$scan_in_hold_margin}]
+  set_input_delay {*}$::core_outside -min $earliest $::core_scan_in
+  set_input_delay {*}$::ring_outside -min $earliest [get_ports {scan_in[23]}]
+  puts "Scan inputs: hold repaired with $scan_in_hold_margin ps of margin"
+}
+
 # Repair and clock buffers join no group, so the legalizer would push those
 # that stand in the ECO fence out of it, away from the gates they serve.
 proc adopt_fence_cells {} {
@@ -148,6 +170,29 @@ proc set_flow_rc {} {
   global rc_script clock_wire_layer
   source $rc_script
   set_wire_rc -clock -layer $clock_wire_layer
+}
+
+# Extraction reads each cut's resistance from the technology, which the
+# kit's LEF leaves at zero. Sign-off extracts with the kit's via resistances
+# from its RC script (kilohms there, ohms in the database), and so does the
+# flow.
+proc set_signoff_via_resistance {} {
+  global rc_script
+  set channel [open $rc_script]
+  set text    [read $channel]
+  close $channel
+  set count 0
+  foreach {line layer kilohms} [regexp -all -inline {set_layer_rc -via (\S+) -resistance (\S+)} $text] {
+    set cut [[ord::get_db_tech] findLayer $layer]
+    if {$cut eq "NULL"} {
+      error "no layer $layer for its via resistance"
+    }
+    $cut setResistance [expr {$kilohms * 1000.0}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no via resistance in $rc_script"
+  }
 }
 
 proc report_stage_slack {label corners} {

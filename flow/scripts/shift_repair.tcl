@@ -30,7 +30,8 @@ if {$parasitics eq "global_routing"} {
 # at 1 on the clock gates' SE pins, it passes no clock edge in OpenSTA, which
 # leaves every gated flop untimed, while sign-off times them.
 unset_case_analysis [get_ports scan_en]
-repair_design
+tighten_scan_in_hold
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 
 # Shift paths are chain hops, timed at 100 MHz, so only hold is repaired; a
 # buffer goes on the scan input alone and leaves the functional paths as

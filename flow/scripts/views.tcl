@@ -40,6 +40,43 @@ if {$stage eq "6_final"} {
 # ----------------------------------------------------------------------------
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
 
+# ----------------------------------------------------------------------------
+# Boundary register latency
+# ----------------------------------------------------------------------------
+# The top balances its partitions on the mean clock arrival at the registers
+# that face their ports. A timing view gives only the shortest and longest
+# clock tree path, and their midpoint stood above the front end's register
+# mean, so the top clocked the front end 30 ps early at SS (run R5).
+set register_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set register_pins [get_full_name [get_cells -of_objects $pin]] $pin
+}
+set inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk scan_en}} {
+    lappend inputs $port
+  }
+}
+set near [concat [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells] \
+                 [get_fanout -from $inputs -flat -endpoints_only -only_cells]]
+set boundary_pins {}
+foreach cell [lsort -unique [lmap cell $near {get_full_name $cell}]] {
+  if {[dict exists $register_pins $cell]} {
+    lappend boundary_pins [dict get $register_pins $cell]
+  }
+}
+if {[llength $boundary_pins] == 0} {
+  error "no boundary registers in $level"
+}
+set total 0.0
+foreach pin $boundary_pins {
+  set total [expr {$total + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+}
+set channel [open $out/${level}_$corner.clock w]
+puts $channel [format "boundary_registers %d mean_arrival_ps %.1f" [llength $boundary_pins] \
+  [expr {$total / [llength $boundary_pins]}]]
+close $channel
+
 # Every layer that the level may use is blocked whole in its abstract. The
 # writer bloats each layer to the box of its shapes, whose edge moved between
 # placement and the routed level (0.247 against 0.133 um in the bank), so the

@@ -120,6 +120,11 @@ set late_register_delay 0
 # Slew and capacitance margin, in percent of the limits, of the design repair
 # on global-route parasitics (see the level's settings).
 set route_slew_margin 0
+# Hold margin of the scan inputs in shift mode, beyond hold_margin (see the
+# top's settings).
+set scan_in_hold_margin 0
+# Slew limit of the cells' Liberty, which every level's constraints keep
+set max_slew_ps       320
 # Hold margin of the post-route repair. Its second whole route moved the top's
 # worst hold by 3.8 ps (run R5), past a margin of 2 ps.
 set eco_hold_margin   2

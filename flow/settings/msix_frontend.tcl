@@ -70,10 +70,9 @@ set clock_leaf_balance 1
 # ----------------------------------------------------------------------------
 # Post-route repair
 # ----------------------------------------------------------------------------
-# Detailed routing of the front end takes about two hours at four threads,
-# and a repair after it routes the whole block again, so its last misses are
-# listed rather than repaired.
-set eco_repair        0
+# The repair routes only the nets that it changes, and runs only on a true
+# miss.
+set eco_repair        1
 
 # ----------------------------------------------------------------------------
 # Timing repair

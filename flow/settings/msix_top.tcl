@@ -77,15 +77,19 @@ set place_density_margin 0.40
 # in hand.
 set route_slew_margin 50
 
-# The post-route repair routes the whole top again, which moved its worst
-# hold by 3.8 ps in a trial (from +3.7 to -0.1 ps at FF); it repairs to 8 ps.
+# Every scan input's first register stands after the mean clock arrival,
+# and scan_in[22]'s met hold by 11.9 ps at global route and missed it by
+# 16.6 ps at SS after routing (run R5). Shift repair gives the scan inputs
+# 40 ps more, and its design repair keeps the same slew margin, since
+# scan_in[17]'s net across the strip read 330 ps against 320 (run R5).
+set scan_in_hold_margin 40
+
+# The post-route repair runs only on a true miss and routes only the nets
+# that it changes. A whole second route of the top moved its worst hold by
+# 3.8 ps in a trial (run R5), which the margin of 8 ps covers where the
+# router falls back to one.
 set eco_hold_margin   8
-# It is off at the top: in run R5 the one true miss after routing was a slew
-# of 330 ps on a port buffer's net, which its design repair did not see
-# (EST-0027: without estimated parasitics it fell back to wire-load models),
-# while the hold margin alone put in 216 buffers and started a second whole
-# route of about 40 minutes. The miss is listed instead.
-set eco_repair        0
+set eco_repair        1
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -111,3 +115,6 @@ set clock_leaf_balance 1
 # The ring column's registers came out on one leaf 130 um tall (122 ps of
 # clock slew at TT in run R5); long clock wires are repeated at 50 um.
 set clock_max_wire_um  50
+# A leaf driver goes to the middle of its registers, and a leaf wider than
+# 24 um is cut in two (completion unit, 90 ps of clock slew at TT in run R5).
+set clock_leaf_span_um 24
