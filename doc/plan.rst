@@ -115,6 +115,30 @@ parallel, which takes 256 cycles (1,024 entries in four pairs). The front end
 clears the 64 words of its 64x64 in the first 64 of the same 256 cycles. No
 port is ready until this has finished.
 
+A bank enables a macro only for an access to it. The accesses of each
+operation are given in the following table, where pair q is entry [9:8] of
+the operation and the edges are those of section 5, counted from the edge E4
+at which the bank loads the operation from disp\_.
+
+==========  =====  ========  ========  ============  ======================================
+Access      Edge   256x64    256x34    Write enable  Operations
+==========  =====  ========  ========  ============  ======================================
+read        E5     pair q    pair q    low           OP_EVENT, OP_REPLAY, OP_TWRITE,
+                                                     OP_TREAD
+write-back  E8     pair q    none      high          OP_TWRITE of qword 0
+write-back  E8     none      pair q    high          OP_TWRITE of qword 1
+none                                                 OP_PBA
+==========  =====  ========  ========  ============  ======================================
+
+A table write is written back whatever its byte enables, because the bank
+writes the whole word of its qword with the merged bytes and their parity. The
+slot rule (section 4.4) keeps a read and a write-back of one bank off the same
+edge. Initialization enables all eight macros for writing at every edge after
+the first one at which the bank samples rst_n low, up to and including the
+256th edge at which it samples rst_n high. The macros therefore also write
+row 0 at every further edge of a reset. At every other edge no macro is
+enabled. Write enable has no effect while a macro's enable is low.
+
 4 Operations and ordering
 =========================
 
@@ -350,11 +374,10 @@ The figures are derived as follows:
 - Bank macro area: 4 x 687.97 + 4 x 365.48 um2 = 4,213.8 um2. The LEF
   outlines are slightly larger (16.72 x 42 um and 8.93 x 42 um, 4,309.2 um2 in
   all).
-- Bank core at 54%: (2,636 + 4,213.8) / 0.54 = 12,685 um2. The first outline
-  of 74 x 176 um = 13,024 um2 gives 52.6% at the estimate.
+- Bank core at 54%: (2,636 + 4,213.8) / 0.54 = 12,685 um2.
 - Front end: 3,200 x 0.36 + 16,800 x 0.08 = 2,496 um2, of which the event
   buffers (16 x 8 x 17 bits = 2,176 flops) are most. Core (2,496 + 229.3) /
-  0.54 = 5,047 um2, against 72 x 72 um = 5,184 um2.
+  0.54 = 5,047 um2.
 - Top: 1,500 x 0.36 + 8,500 x 0.08 = 1,220 um2, placed in the strip and the
   ring column (section 8).
 
@@ -363,11 +386,26 @@ entry. The bank's core at 54% is 12,125 um2 at depth 8 and 12,965 um2 at
 depth 20. The depth is set after trial synthesis within 8 to 20, planned at
 16, so that the bank comes nearest 20,000 cells. At the first synthesis the
 bank came to 10,690 cells at depth 8, 12,143 at depth 16 and 13,005 at depth
-20, so the depth is 20 (run S1). The design is smaller than estimated: 69,083
-cells in all against 110,000, with the flops near their estimates (bank 4,135,
-front end 3,720, top 972) and fewer logic cells. The synthesized and placed
-cell counts, areas and utilization are recorded in the run records, and the
-outlines in section 8 are recomputed from them.
+20, so the depth is 20 (run S1).
+
+The synthesized sizes at depth 20 are given in the following table (run R6).
+Cells exclude the SRAMs and, at the top, the partitions. Cell areas are those
+of the Liberty views before the scan swap. The block counts each bank four
+times.
+
+==============  ======  ======  ===========  ===============  =====
+Level           Cells   Flops   Clock gates  Cell area (um2)  SRAMs
+==============  ======  ======  ===========  ===============  =====
+msix_bank       13,004  4,134   97           2,085.8          8
+msix_frontend   12,107  3,708   143          1,907.0          1
+msix_top (own)  4,687   965     14           629.1            none
+block           68,810  21,209  545          10,879.3         33
+==============  ======  ======  ===========  ===============  =====
+
+The design is smaller than estimated, 68,810 cells against 110,000. The flops
+are near their estimates and the logic cells are fewer. No cell is added to
+reach the estimate. The outlines of section 8.1 were sized from the
+synthesized areas at RTL freeze and hold the netlists of run R6 below 54%.
 
 8 Floorplan
 ===========
@@ -396,130 +434,196 @@ Corner  x (um)    y (um)
 
 The die covers 310.068 x 198.99 + 79.11 x 69.66 = 67,211 um2. The partitions
 stand as the following table shows. Coordinates are lower-left corners in um,
-and every partition is placed unrotated.
+and every partition is placed unrotated. Each origin lies on the top's site
+grid (0.054 um) and on its M4 and M5 tracks (0.048 um) in x, and on its row
+grid (0.27 um) and the tracks in y. The rows, wells and pins of a partition
+thus continue those of the top, and the origins are multiples of 0.432 um in x
+and 2.16 um in y.
 
-===========  ================  ==============  ======================================
-Instance     Origin            Size (um)       Position
-===========  ================  ==============  ======================================
-u_bank0      (1.056, 1.104)    72 x 176.54     south row, west end
-u_bank1      (78.048, 1.104)   72 x 176.54     south row, after a 4.99 um channel
-u_bank2      (160.032, 1.104)  72 x 176.54     south row, after the 9.98 um ring column
-u_bank3      (237.024, 1.104)  72 x 176.54     south row, after a 4.99 um channel
-u_frontend   (5.568, 199.008)  68 x 68.54      west arm, above the strip
-===========  ================  ==============  ======================================
+===========  =================  ==============  ========================================
+Instance     Origin             Size (um)       Position
+===========  =================  ==============  ========================================
+u_bank0      (1.296, 2.160)     72 x 176.54     south row, west end
+u_bank1      (78.192, 2.160)    72 x 176.54     south row, after a 4.896 um channel
+u_bank2      (159.840, 2.160)   72 x 176.54     south row, after the 9.648 um ring column
+u_bank3      (236.736, 2.160)   72 x 176.54     south row, after a 4.896 um channel
+u_frontend   (5.616, 198.720)   68 x 68.54      west arm, above the strip
+===========  =================  ==============  ========================================
 
-The partitions take 4 x 12,711 + 4,661 = 55,505 um2 and leave 11,706 um2
-to the top. The channels between partitions are plain and at most 10 um wide.
-Columns 4.5 um wide on both sides of the front end hold the port buffers of
-the event ports (west edge) and of the request ports (the notch's west
-edge).
+The partitions take 4 x 12,710.9 + 4,660.7 = 55,504 um2 and leave 11,707 um2
+to the top. The channels between u_bank0 and u_bank1 and between u_bank2 and
+u_bank3 are plain, and no channel is wider than 10 um. The front end stands
+5.616 um from the west edge and 5.494 um from the notch's west edge. Rows
+4.374 um wide on its west side and 4.212 um wide on its east side hold the
+port buffers of the event ports and of the request ports.
 
-The following table gives the frozen outlines against the synthesized areas
-(run S1 for the bank, the front end as synthesized at RTL freeze).
-Utilization counts cells and macros over the core rows' area.
+The frozen outlines are compared with the synthesized areas of run R6 in the
+following table. Utilization counts cells and macros over the core, which the
+uncut rows fill exactly. At synthesis the cells are those of the netlist. At
+the floorplan they include the scan flops that replace the plain ones, the
+taps and the end caps, which is how the outlines were sized.
 
-=============  ===============  ==========  ===========  ===========
-Level          Core (um)        Cell area   Macro area   Utilization
-=============  ===============  ==========  ===========  ===========
-msix_bank      71.982 x 175.77  2,434 um2   4,309 um2    53.3%
-msix_frontend  67.986 x 67.77   2,194 um2   234 um2      52.7%
-=============  ===============  ==========  ===========  ===========
+=============  ==========  ===============  ===========  ============  ===========
+Level          Stage       Core (um)        Cells (um2)  Macros (um2)  Utilization
+=============  ==========  ===============  ===========  ============  ===========
+msix_bank      synthesis   71.982 x 175.77  2,085.8      4,309.2       50.5%
+msix_bank      floorplan   71.982 x 175.77  2,434.9      4,309.2       53.3%
+msix_frontend  synthesis   67.986 x 67.77   1,907.0      234.1         46.5%
+msix_frontend  floorplan   67.986 x 67.77   2,204.0      234.1         52.9%
+=============  ==========  ===============  ===========  ============  ===========
 
-The top's own logic has two regions. A strip 21.4 um high runs along the
-banks' north edges (x 1 to 309, y 177.64 to 198.99) and holds the merge, the
-completion buffer and the repeaters of the long buses. Every bank's message,
-completion and dispatch buses run along it to the west end. At 11.1 um it
-overflowed in global routing by 21,646 on M2, M4 and M6 along the banks' pin
-edges and did not converge; at 21.4 um it gives about 1,000 horizontal
-tracks. The ring column
-(x 150.05 to 160.03, y 1.1 to 177.64) holds the ring client at its south end,
-the reset synchronizers and the clock roots. Together they give about
-8,350 um2 of core for the top's own cells.
+The top's own logic has two main regions. A strip runs along the banks' north
+edges, from y = 178.70 um to the notch at y = 198.99 um, and holds the merge,
+the completion buffer and the repeaters of the long buses. Every bank's
+message, completion and dispatch buses run along it to the west end. At
+11.1 um the strip overflowed in global routing by 21,646 on M2, M4 and M6
+along the banks' pin edges and did not converge. At 20.29 um it holds about
+560 tracks on M2, 420 on M4 and 320 on M6. The ring column between u_bank1
+and u_bank2 (x 150.192 to 159.840 um) holds the ring client at its south end,
+the reset synchronizers and the clock roots. The top's rows are listed by
+region in the following table (run R6).
+
+=================================  ==========  ==============================================
+Region                             Rows (um2)  Contents
+=================================  ==========  ==============================================
+strip                              5,580.0     merge, completion buffer, repeaters
+ring column                        1,630.9     ring client, reset synchronizers, clock roots
+two plain channels                 1,573.4     repeaters only, under soft blockages
+columns beside the front end       591.1       port buffers of evt\_ and tl_req\_
+total                              9,375.4
+=================================  ==========  ==============================================
+
+The top's own cells and taps take 861.5 um2 of these rows at the floorplan
+(9.2%).
 
 The front end has its event ports on its west side, its request port on its
 east side facing the notch, and its disp\_, credit\_ and cpl\_ ports on its
-south side. The merge and completion logic sit in the strip at the inner
-corner of the notch, under the tl_msg and tl_cpl ports. The banks' message and
-completion buses leave their north edges and run west along the strip to the
-inner corner on M6 over the banks.
+south side. Its 64x64 stands unrotated at the north edge of its core, at
+(37.392, 40.032) um, with its pins facing west toward the logic. The merge and
+completion logic sit in the strip under the tl_msg and tl_cpl ports, east of
+the notch's inner corner. The banks' message and completion buses leave their
+north edges and run west along the strip to the merge on M6 over the banks.
 
 8.2 Pins
 --------
 
-The pin edges of the top are given in the following table.
+The pin edges of the top are given in the following table. The spans run from
+the first to the last pin centre, measured in run R6.
 
-=====================  ==========================================================  ==============
-Ports                  Edge                                                        Span (um)
-=====================  ==========================================================  ==============
-evt\_                  west, facing u_frontend                                     y 187 to 259
-tl_req\_               notch's vertical edge (x = 75), facing u_frontend           y 187 to 259
-tl_msg\_, tl_cpl\_     notch's horizontal edge (y = 187), from the inner corner    x 77 to 172
-clk, rst_n, scan_en    south, in the ring column                                   x 154 to 164
-ring\_                 south, in the ring column                                   x 154 to 164
-scan chains [23:16]    south, in the ring column                                   x 154 to 164
-scan chains [7:0]      south, channel between u_bank0 and u_bank1                  x 75 to 80
-scan chains [15:8]     south, channel between u_bank2 and u_bank3                  x 238 to 243
-=====================  ==========================================================  ==============
+=====================  ================================================  =====  =================
+Ports                  Edge                                              Layer  Span (um)
+=====================  ================================================  =====  =================
+evt\_                  west (x = 0), facing u_frontend                   M4     y 200.2 to 265.8
+tl_req\_               notch's vertical edge (x = 79.11), facing         M4     y 205.8 to 246.5
+                       u_frontend
+tl_msg\_               notch's horizontal edge (y = 198.99), from the    M5     x 81.6 to 141.2
+                       inner corner
+tl_cpl\_               notch's horizontal edge, after tl_msg\_           M5     x 141.7 to 182.8
+clk, rst_n, scan_en    south, in the ring column                         M5     x 150.2 to 150.4
+scan chains [23:16]    south, in the ring column                         M5     x 150.4 to 151.5
+ring\_                 south, in the ring column                         M5     x 151.5 to 159.8
+scan chains [7:0]      south, channel between u_bank0 and u_bank1        M5     x 73.5 to 77.8
+scan chains [15:8]     south, channel between u_bank2 and u_bank3        M5     x 231.9 to 236.6
+=====================  ================================================  =====  =================
 
-The event pins (304 signals) thus face the front end across 1.5 um, and the
-request pins (103 signals) face its east side. The ring column takes about
-120 pins in 10 um, on M5 and M7. Every bank has its 300 signal
-pins on its north edge, an average pitch of 0.25 um. The disp\_ inputs lie
-toward the west, and the msg\_ and cpl\_ outputs lie above the message queue.
+The event pins (304 signals) and the request pins (103 signals) are placed on
+the tracks nearest the front end's pins of the same nets. They face them at
+the same heights, across 5.616 um on the west side and 5.494 um on the east
+side. The ring column takes 119 pins in its 9.648 um, all on M5, and the
+notch's horizontal edge takes the 184 pins of tl_msg\_ and tl_cpl\_.
+
+The partitions' own pins are given in the following table, in um within the
+partition (run R6).
+
+=============  =====  =====  ==============================================  ================
+Partition      Edge   Layer  Ports                                           Span (um)
+=============  =====  =====  ==============================================  ================
+msix_bank      north  M5     disp\_                                          x 19.5 to 35.9
+msix_bank      north  M5     clk, rst_n, scan\_, msg_ready, credit\_         x 36.1 to 40.2
+msix_bank      north  M5     msg\_ outputs, cpl\_, err\_                     x 40.4 to 60.4
+msix_frontend  west   M4     evt\_                                           y 1.5 to 67.1
+msix_frontend  east   M4     tl_req\_                                        y 7.1 to 47.8
+msix_frontend  east   M4     err_inject_req, err_inject_armed                y 49.7 to 53.1
+msix_frontend  south  M5     disp\_                                          x 3.5 to 30.5
+msix_frontend  south  M5     clk, rst_n, scan\_, credit\_, err_evt_drop,     x 30.8 to 40.6
+                             err_req_unsupported
+msix_frontend  south  M5     cpl\_                                           x 41.3 to 64.1
+=============  =====  =====  ==============================================  ================
+
+Every bank has its 299 signal pins in 40.9 um of its north edge, an average
+pitch of 0.14 um. The disp\_ inputs lie toward the west, and the msg\_ and
+cpl\_ outputs east of the middle.
 
 8.3 Bank
 --------
 
-Each bank is a 74 x 176 um core with its pins on the north edge. The macros
-stand in two columns, one for each macro type, as the following table shows.
-Coordinates are in um within the bank.
+Each bank has a core of 71.982 x 175.77 um within its 72 x 176.54 um outline.
+The core starts 0.27 um above the south edge and ends 0.5 um below the north
+edge, so that the rails of the first and last rows lie inside the outline, and
+it holds 651 rows of 1,333 sites. The macros stand in two columns, one for
+each macro type, as the following table shows. Coordinates are in um within
+the bank (run R6).
 
-=================  ===========  ============  ==============  ============
-Column             x            Orientation   Pins face       Rows q
-=================  ===========  ============  ==============  ============
-4 x 256x64         0 to 16.72   MY            east            0 to 3, from south
-4 x 256x34         65.07 to 74  R0            west            0 to 3, from south
-=================  ===========  ============  ==============  ============
+=================  ================  ===========  =========  ==================
+Column             x                 Orientation  Pins face  Rows q
+=================  ================  ===========  =========  ==================
+4 x 256x64         0 to 16.72        MY           east       0 to 3, from south
+4 x 256x34         63.052 to 71.982  R0           west       0 to 3, from south
+=================  ================  ===========  =========  ==================
 
 The kit's macros have all their pins on their west edge (M4), so the 256x64
-column is mirrored. Each macro is 42 um high, and the macros of a column are
-stacked from the south edge of the core about 1 um apart, which uses
-4 x 42 + 3 x 0.96 = 170.9 um of the height. SRAM pair q lies in row q of both columns, so
-one access reads two macros on one line.
+column is mirrored. Each macro is 42 um high. Row q starts at
+y = 0.288 + 42.96q um, on the 0.048 um track grid, so the macros of a column
+stand 0.96 um apart and use 4 x 42 + 3 x 0.96 = 170.88 um of the height, up
+to y = 171.168 um. SRAM pair q lies in row q of both columns, so one access
+reads two macros on one line.
 
-The channel between the columns is 74 - 16.72 - 8.93 = 48.35 um wide. A halo
-of 3 um on each macro's pin edge leaves 42.35 um of rows for the logic and
-room for pin escape and about five hold buffers on each macro input. The gaps
-between macros in a column hold no cells. The operation register, the
-4:1 read select, the decide logic and the pending-bit flops lie in the channel
-at mid-height (y about 86), which is at most 65 um from the centre of any
-row. The message queue lies near the north edge, under the msg\_ pins. The
-decide logic is placed as a group at a lower density (section 14).
+The rows are cut 1.08 um above and below each macro, which leaves none in the
+gaps of a column, and run up to the macros' pin edges for the hold buffers of
+the macro inputs. The bank keeps 564,571 sites (8,231 um2) of rows, with 1,302
+end caps and 335 taps. The channel between the columns is
+71.982 - 16.72 - 8.93 = 46.33 um wide. A placement halo of 3 um on each
+macro's pin edge leaves 40.33 um for the logic and room for pin escape and
+about five hold buffers on each macro input.
+
+The decide logic (u_decide, 1,166 cells and 180.7 um2 in run R6) is placed in
+an exclusive fence of 21.276 x 21.33 um at (29.214, 77.49), centred in the
+channel at the core's mid-height (y = 88.155 um). It fills the fence to 39.8%,
+below the partition's 54%, so that the ECO's cells fit beside it
+(section 14). The fence centre is at most 67 um from the centre of any macro
+row. The placer puts the message queue around the fence (y 53 to 123 um in
+run R6), and the pending-bit flops (y 122 to 170 um) and the pipeline
+registers above it, toward the pins.
 
 9 Power grid
 ============
 
-The grid is built by level, as the following table shows.
+The grid is built by level, as the following table shows. Widths and pitches
+are in um, and a pitch is that of one net.
 
-=====  ==================================  ===========================================
-Layer  Level                               Use
-=====  ==================================  ===========================================
-M1     partitions and top                  follow-pin rails
-M2     partitions and top                  follow-pin rails
-M5     partitions                          vertical straps crossing the macros' M4
-                                           supply pins, and the partitions' supply pins
-M6     top                                 horizontal straps across the whole die,
-                                           at most 20 um apart, dropping onto the
-                                           partitions' M5
-M7     top                                 vertical straps, and the top's supply pins
-=====  ==================================  ===========================================
+=====  ==========  ==========  =====  =====  ================================================
+Layer  Level       Direction   Width  Pitch  Use
+=====  ==========  ==========  =====  =====  ================================================
+M1     all         along rows  0.018  0.54   follow-pin rails
+M2     all         along rows  0.018  0.54   follow-pin rails
+M5     partitions  vertical    0.12   5.4    straps crossing the macros' M4 supply pins, and
+                                             the partitions' supply pins
+M5     top         vertical    0.12   5.4    straps over the top's own rows
+M6     top         horizontal  0.288  10.8   straps across the whole die, dropping onto the
+                                             partitions' M5
+M7     top         vertical    0.544  21.6   straps, and the top's supply pins
+=====  ==========  ==========  =====  =====  ================================================
+
+The VDD and VSS straps run in pairs, 0.072 um apart on M5, 0.096 um on M6 and
+0.16 um on M7.
 
 The static IR-drop limit of 3% for each rail is split as 1.5% at the top and
 1.5% in each partition, because the two drops add. The boundary is the V5 via
 where a top M6 strap meets a partition's M5 strap. The top's M6 straps cross
-each partition at a fixed pitch of at most 20 um, and each partition's IR
-check has its sources at those crossing points. The drop along the M5 straps
-over a macro column is thus counted in the partition's share.
+each partition at a fixed pitch of 10.8 um, within the 20 um that the estimate
+below allows, and each partition's IR check has its sources at those crossing
+points. The drop along the M5 straps over a macro column is thus counted in
+the partition's share.
 
 The macro power at full load is 2.0 mW for each 256x64, 1.2 mW for each
 256x34 and 1.0 mW for the 64x64. A bank's macros draw 4 x 2.0 + 4 x 1.2 =
@@ -541,8 +645,10 @@ The drop along the M5 straps over a 256x64 column is estimated as follows:
 A pitch of 20 um therefore leaves about 0.34% of the partition's share for the
 macros' M4 pins, the vias and the rails of the logic. The 256x34 column draws
 4.8 mW and its drop is 0.7% with the same straps. The grid script must put at
-least this much M5 metal over each column. The measured drop of each level is
-recorded in the run records.
+least this much M5 metal over each column. The bank's grid has three VDD
+straps over the 256x64 column and two over the 256x34 column (run R6). With
+the top's pitch of 10.8 um the same estimate gives 1.4 mV (0.22%) and 1.3 mV
+(0.20%). The measured drop of each level is recorded in the run records.
 
 10 Clocks and modes
 ===================
@@ -568,26 +674,31 @@ input needs to arrive within one receiving cycle, and the held request and
 response data are stable for at least two receiving cycles before the request
 or acknowledge is seen.
 
-clk enters at the south end of the ring column. The top has two trees from
-that port. The registers' tree is built by the tree builder over the top's
-own flops and clock gates. The partitions' tree starts at a root buffer
-beside the port and ends at one buffer beside each partition's clock pin, with
-repeaters on its long wires. The tree builder is not given the partitions as
-sinks, because it meets their views' insertion delay with a long chain of
-delay buffers ahead of the registers.
+clk enters at the south end of the ring column (x = 150.2 um). The top has two
+trees from that port. The registers' tree is built by the tree builder over
+the top's own flops and clock gates, from LVT buffers (BUFx4 to BUFx16f) with
+a BUFx16f at its root. Its wires are repeated every 50 um, and a leaf whose
+registers spread over more than 24 um is split in two. The partitions' tree
+starts at a root buffer (partclk_root, a BUFx16f) beside the port and ends at
+one BUFx16f beside each partition's clock pin, with repeaters on its long
+wires. The tree builder is not given the partitions as sinks, because it meets
+their views' insertion delay with a long chain of delay buffers ahead of the
+registers.
 
-The two trees are balanced at the slow corner by delay buffers, one at a time,
-ahead of whichever side is earliest: ahead of a partition's clock pin, or at
-the root of the registers' tree. A partition's latency is the arrival at its
-clock pin plus the insertion delay of its timing view, and the registers'
-latency is their mean arrival. The balance stops once the spread is below one
-delay buffer (20 ps), within the 30 ps of skew that section 11 sets aside.
-It holds at the slow corner only: the partitions' tree is mostly long
-repeated wires and the registers' tree mostly cells, and at the fast corner
-the partitions' flops came out about 100 ps behind the top's registers
-(run R4). Balancing both corners is open.
-Each partition builds its own tree, with its SRAM clock pins hung on the
-register tree's leaves.
+The two trees are balanced over the slow and fast corners together. A
+partition's latency is the arrival at its clock pin plus the mean insertion
+delay of its boundary registers in its timing view, and the registers' latency
+is their mean arrival. The partitions' tree is mostly long repeated wires and
+the registers' tree mostly cells, so their delays scale differently with the
+corner, and each side is weighed by the sum of its slow and fast latencies.
+Delay buffers (lightly loaded SLVT BUFx16f, whose delay scales least with the
+corner) go in one at a time ahead of the earliest side, at a partition's clock
+pin or at the root of the registers' tree, until every side is within half a
+buffer of the latest. The flat timing script measures the skew left between
+the partitions' boundary registers against the 30 ps that section 11 sets
+aside. The front end and the top also balance their own leaves with the same
+delay buffers after the tree. Each partition builds its own tree, with its
+SRAM clock pins hung on the register tree's leaves.
 
 Clock gates and synchronizers are wrapper modules (clock_gate, sync_2ff)
 around kit cells. Every clock gate's test enable is scan_en.
@@ -616,10 +727,21 @@ wire and OCV at the top                478 - 30                    448 ps
 =====================================  ==========================  ==========
 
 The partitions' insertion delays differ (about 190 ps in a bank and 230 ps in
-the front end at SS), so the top aligns their boundary registers rather than
-their clock pins, and the 30 ps of skew is measured where a flat path sees it:
-the flat timing script takes the spread of the mean clock arrivals at each
-partition's boundary registers.
+the front end at SS in the views of run R5), so the top aligns their boundary
+registers rather than their clock pins, and the 30 ps of skew is measured
+where a flat path sees it: the flat timing script takes the spread of the mean
+clock arrivals at each partition's boundary registers.
+
+The reset input of a partition is the exception. The top drives it from a
+register of its own for each partition (section 12), so the path outside is
+one flop and a buffered wire, and the reset takes 40% of the period outside
+(444 ps). The reset tree inside then has 1,111 - 444 - 33 = 634 ps to reach
+every flop. At 70%, the front end's 3,720 flops were reached through seven
+buffer stages within 300 ps, and setup missed by 10.6 ps (run R5), while the
+top's side of the same path took 174 to 251 ps. The flat timing script holds
+the top's share of each reset path, from the launch edge to the partition's
+first cell and counted from the mean clock arrival at the partition's
+boundary registers, to the 444 ps.
 
 The only combinational path through the top is the merge grant, from a bank's
 msg_valid to the msg_ready of every bank. It must fit in the same 448 ps with
@@ -649,7 +771,7 @@ data, compares the entry with both forwarding stages, selects the entry,
 decides send, pend or drop, and drives the pending-bit write enable and the
 queue push. It is fixed in the RTL, not in the flow. The read path before it
 (E5 to E6) starts with the SRAM's clock-to-output of 218 ps in the typical
-view (an estimate), which leaves about 800 ps for 65 um of wire and the 4:1
+view (an estimate), which leaves about 800 ps for 67 um of wire and the 4:1
 select. The flat paths across levels are timed with every level's netlist and
 parasitics. The measured slacks are recorded in the run records.
 
@@ -712,25 +834,26 @@ which leaves 16 cycles for the synchronizer and the distribution stages.
 
 The design has full scan. Every chain lies within one partition and one clock
 domain and holds at most about 1,200 flops. The chains are stitched by
-placement. There are 24 chains, assigned as the following table shows.
+placement. There are 24 chains, assigned as the following table shows with
+the lengths stitched in run R6.
 
-=========  ============  =========  ==========  ========================
-Chains     Level         Clock      Count       Flops a chain (estimate)
-=========  ============  =========  ==========  ========================
-[3:0]      u_bank0       clk        4           925
-[7:4]      u_bank1       clk        4           925
-[11:8]     u_bank2       clk        4           925
-[15:12]    u_bank3       clk        4           925
-[19:16]    u_frontend    clk        4           800
-[22:20]    top           clk        3           about 430
-[23]       top           ring_clk   1           about 200
-=========  ============  =========  ==========  ========================
+=========  ============  =========  ==========  ==============
+Chains     Level         Clock      Count       Flops a chain
+=========  ============  =========  ==========  ==============
+[3:0]      u_bank0       clk        4           1,033 or 1,034
+[7:4]      u_bank1       clk        4           1,033 or 1,034
+[11:8]     u_bank2       clk        4           1,033 or 1,034
+[15:12]    u_bank3       clk        4           1,033 or 1,034
+[19:16]    u_frontend    clk        4           927
+[22:20]    top           clk        3           288 or 289
+[23]       top           ring_clk   1           100
+=========  ============  =========  ==========  ==============
 
-At 10 ns a shift of the longest chain takes about 9.3 us. The RTL declares the
-scan ports and ties every scan_out to 0. The flow swaps the flops for scan
-flops and stitches them. No chain ends on the first stage of a synchronizer.
-Every clock gate takes scan_en as its test enable, so that shift clocks every
-flop. The measured chain lengths are recorded in the run records.
+The chains hold 21,209 flops. At 10 ns a shift of the longest chain takes
+10.34 us. The RTL declares the scan ports and ties every scan_out to 0. The
+flow swaps the flops for scan flops and stitches them. No chain ends on the
+first stage of a synchronizer. Every clock gate takes scan_en as its test
+enable, so that shift clocks every flop.
 
 14 ECO provisions
 =================
