@@ -173,3 +173,56 @@ signoff: gds views
 	$(MAKE) top-ir || status=1; \
 	$(MAKE) -C tests four_state BUILD_DIR=$(abspath $(BUILD_DIR))/tests || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# ECO revision
+# ----------------------------------------------------------------------------
+# Revision B is the committed RTL with every patch of eco/ applied to a copy,
+# which stops on a patch that does not apply exactly. The copy also holds the
+# design files that revision B's sign-off configurations name, and the
+# synthesis scripts, which take the file lists beside them because the copy
+# has no designs/ folder. It is made again only when one of its inputs
+# changes, so that a run on it is not pulled from under another.
+ECO_DIR     := $(BUILD_DIR)/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_LEVELS  := msix_bank msix_top
+
+.PHONY: eco-rtl eco-synth eco-bench
+
+$(ECO_DIR)/stamps/rtl.sha: FLOW_STAMP_INPUTS = $(ECO_PATCHES) eco/design.py \
+                           $(foreach level,$(ECO_LEVELS),designs/$(level).json) \
+                           $(sort $(wildcard rtl/*/*.sv rtl/*/*.v flow/synth/*))
+
+$(ECO_DIR)/patched: $(ECO_DIR)/stamps/rtl.sha
+	rm -rf $@ $(ECO_DIR)/rtl $(ECO_DIR)/flow $(ECO_DIR)/design
+	mkdir -p $(ECO_DIR)/flow $(ECO_DIR)/design
+	cp -r rtl $(ECO_DIR)/rtl
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_DIR) -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	cp -r flow/synth $(ECO_DIR)/flow/synth
+	for level in $(ECO_LEVELS); do \
+	  python3 eco/design.py designs/$$level.json $(ECO_DIR) > $(ECO_DIR)/design/$$level.json || exit 1; \
+	done
+	touch $@
+
+eco-rtl: $(ECO_DIR)/patched
+
+# The bank of revision B, synthesized as the base bank is
+eco-synth: eco-rtl
+	@mkdir -p $(BUILD_DIR)/msix_bank-eco/logs
+	LEVEL=msix_bank OUT=$(BUILD_DIR)/msix_bank-eco $(YOSYS) -c $(ECO_DIR)/flow/synth/synth.tcl \
+	  > $(BUILD_DIR)/msix_bank-eco/logs/1_synth.log 2>&1 \
+	  || { tail -40 $(BUILD_DIR)/msix_bank-eco/logs/1_synth.log; exit 1; }
+
+# The function checks of revision B's bank and top
+eco-bench: eco-rtl
+	@mkdir -p $(BUILD_DIR)/signoff
+	@for level in $(ECO_LEVELS); do \
+	  signoff run signoff/$$level-eco.toml -D eco=$(ECO_DIR) --only $(BENCH_CHECKS) \
+	    --out $(BUILD_DIR)/signoff/$$level-eco.bench > $(BUILD_DIR)/signoff/$$level-eco.bench.log 2>&1 & \
+	done; \
+	status=0; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for level in $(ECO_LEVELS); do tail -n 25 $(BUILD_DIR)/signoff/$$level-eco.bench.log; done; \
+	exit $$status

@@ -171,9 +171,9 @@ the netlist. The measured chain lengths are recorded in the run records.
 
 The ECO revision changes one outcome. When an unmask replay and a new event
 for the same vector meet in the forwarding window, the bank sends one message
-instead of two (the interface specification, section 11). Its ID register
-reads 0x4D580002 instead of 0x4D580001, so that software can tell the
-revisions apart.
+instead of two (the interface specification, section 11). Nothing that the
+register ring reads differs, so software cannot tell the revisions apart
+through the ring; the chip's own revision register must carry it.
 
 The change is applied by a script on the routed bank databases. The outline, pins, supply
 pins, macros, power grid and clock tree are those of the base revision, and

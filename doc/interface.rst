@@ -601,12 +601,72 @@ cleared, so a VF's qword holds its two bits at bits 0 and 1.
 11 ECO revision
 ===============
 
-The ECO revision differs from the base revision in two points:
+11.1 Merged events
+------------------
 
-- An event that is dispatched to a bank within two slots after a replay of the
-  same vector that sent a message sends nothing and leaves the pending bit
-  clear. A replay here is a table-write replay or a sweep replay. Outside that
-  window both messages are sent, as in the base revision.
-- The ID register reads 0x4D580002 instead of 0x4D580001.
+The ECO revision, also called revision B, changes one outcome. When an unmask
+replay and a new event for the same vector meet in the forwarding window, the
+bank sends one message instead of two. A replay here is either the replay of a
+table write that unmasks the vector (section 5.2) or a sweep replay
+(section 5.5). The window is counted in dispatch slots of the vector's bank,
+and an idle slot counts as a slot.
 
-Ports, timing, reset and every other outcome are the same.
+In revision B an event is merged when both of the following hold:
+
+- A replay of the same vector that sent a message was dispatched to the bank
+  one or two slots before the event.
+- The event would otherwise send, because the vector's mask and its
+  function's Function Mask are clear and the entry has correct parity.
+
+A merged event sends nothing, leaves the pending bit unchanged and returns its
+message credit at decide, as a masked event does. No register counts it. A
+merged event opens no window of its own. After a replay in slot s, events in
+slots s + 1 and s + 2 are both merged, and an event in slot s + 3 sends its
+message. An event that would not send (masked, under Function Mask, or with a
+parity error) has its base outcome, and a replay that sent nothing merges no
+event.
+
+11.2 Outcome by distance
+------------------------
+
+The outcomes of a replay that sends and an event for the same vector that
+would send are given in the following table. The distance d counts the
+dispatch slots of the vector's bank from the replay to the event, so a
+negative distance means that the event came first. The PBA reads the vector's
+bit clear after every case, in both revisions.
+
+=====  ================================  ================================  ================
+d      Base revision                     Revision B                        Pending bit
+=====  ================================  ================================  ================
+-1     one message (note 1)              one message (note 1)              clear
+0      cannot occur, because a bank      cannot occur                      none
+       takes one operation a slot
+1      two messages, replay first        one message, the replay's         clear
+2      two messages, replay first        one message, the replay's         clear
+3      two messages (note 2)             two messages (note 2)             clear
+4      two messages, replay first        two messages, replay first        clear
+=====  ================================  ================================  ================
+
+Notes:
+
+1. An event granted before the replay finds the vector masked, or its function
+   under Function Mask, and sets the pending bit, and the replay sends that
+   message. An event granted after the control write that starts a sweep, but
+   ahead of the sweep's replay, sends and clears the bit, and the replay then
+   finds nothing pending. Every distance below -1 has the same outcome.
+2. After a sweep replay. A table write takes the third slot after it from its
+   own bank (section 5.6), so an event cannot follow a table-write replay at
+   d = 3, and the first distance beyond the window is then 4.
+
+Both messages carry the same address and data unless a table write changes
+the entry between the two. The messages of one vector leave in grant order in
+both revisions.
+
+11.3 What stays the same
+------------------------
+
+Everything else is the same in both revisions: the ports, the timing and
+latency of every message and completion, the throughput (a merged event still
+takes its dispatch slot), the reset behaviour, the table and PBA contents, the
+error counters, the parity status and the ID register. The register map is
+the same in both revisions (register specification, section 3).

@@ -35,8 +35,8 @@ msix_top       none                        reset synchronizers, message merge, c
 
 Two revisions are delivered. The base revision is the design at netlist
 freeze. The ECO revision changes the forwarding and send terms of each bank
-and the value of the ID register (section 14). Both meet the same limits. The
-ECO revision is the variant ``rev = eco`` of msix_bank and msix_top.
+(section 14) and nothing outside the banks. Both meet the same limits. The
+ECO revision is signed off as msix_bank-eco and msix_top-eco.
 
 The ports, operations and outcomes seen from outside are specified in the
 interface specification, and the register ring in the register specification.
@@ -862,10 +862,11 @@ The ECO revision changes one outcome. When an unmask replay and a new event
 for the same vector meet in the forwarding window, the bank sends one message,
 not two. If an event finds, in forwarding stage 1 or 2, a replay of the same
 entry that sent a message, the event sends nothing, leaves the pending bit
-clear and returns its credit. The change alters the forwarding and send terms
-beside the macros and needs about 60 gates and two flops (one for each
-forwarding stage) in each bank. The ID register reads 0x4D580002 instead of
-0x4D580001.
+unchanged and returns its credit (the interface specification, section 11).
+The change alters the forwarding and send terms beside the macros and needs
+about 60 gates and two flops (one for each forwarding stage) in each bank.
+Nothing that the register ring reads differs between the revisions: the ID
+register is in the top's logic, which the ECO leaves as it is.
 
 The decide logic is placed as a group in a fence in the channel at 40%
 density, below the partition's 54%, so that the new cells fit beside the cells

@@ -10,8 +10,7 @@ asynchronous to the core clock clk. The ring client in the top takes requests
 for node 1 off the ring, carries each one into the core through a four-phase
 handshake, and puts a response back on the ring. Every other frame passes
 through. The registers give the error counters, the parity status and the
-parity injection. The map is the same in both revisions, and only the value
-of the ID register differs.
+parity injection.
 
 2 Ring protocol
 ===============
@@ -93,7 +92,7 @@ following table, with their values after a core reset.
 =======  ==============  ==================  ============  ==============================
 Address  Name            Access              Reset         Contents
 =======  ==============  ==================  ============  ==============================
-0x00     ID              read only           see below     block and revision
+0x00     ID              read only           0x4D580001    block identifier
 0x01     EVT_DROP        read, write clears  0             dropped events in [15:0]
 0x02     REQ_UNSUP       read, write clears  0             unsupported requests in [15:0]
 0x03     PARITY_ERR      read, write clears  0             parity errors in [15:0]
@@ -109,15 +108,10 @@ and answered with kind 2.
 3.1 ID
 ------
 
-The ID register identifies the block and its revision, as the following table
-shows. Bits [31:16] hold 0x4D58 (ASCII "MX").
-
-=============  ===========
-Revision       ID value
-=============  ===========
-base           0x4D580001
-ECO            0x4D580002
-=============  ===========
+The ID register reads 0x4D580001, with 0x4D58 (ASCII "MX") in bits [31:16].
+Nothing that the ring reads differs between the base revision and the ECO
+revision, the ID register included, because the ECO changes only the banks'
+forwarding and send terms (interface specification, section 11).
 
 3.2 Counters
 ------------

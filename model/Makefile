@@ -11,7 +11,7 @@ CFLAGS  ?= -O2 -mcx16
 THREADS ?= 4
 PYTHON  ?= python3
 
-MODELS  := messages pipeline
+MODELS  := messages pipeline pipeline_eco
 
 .PHONY: model seeded pytest clean
 .SECONDARY:
@@ -23,6 +23,15 @@ model: $(MODELS:%=$(BUILD)/%.log)
 
 $(BUILD)/%.c: $(HERE)/murphi/%.m
 	mkdir -p $(BUILD)
+	$(RUMUR) --threads $(THREADS) --deadlock-detection off --output $@ $<
+
+# Revision B's pipeline is the same model with ECO set
+$(BUILD)/pipeline_eco.m: $(HERE)/murphi/pipeline.m
+	mkdir -p $(BUILD)
+	sed 's/^  ECO        : false;$$/  ECO        : true;/' $< > $@
+	! cmp -s $< $@
+
+$(BUILD)/pipeline_eco.c: $(BUILD)/pipeline_eco.m
 	$(RUMUR) --threads $(THREADS) --deadlock-detection off --output $@ $<
 
 $(BUILD)/%.verifier: $(BUILD)/%.c

@@ -44,13 +44,18 @@ REG_PARITY_STATUS = 0x04
 REG_PARITY_INJECT = 0x05
 REG_REPLAY_DEFER  = 0x06
 
-ID_VALUES = {"base": 0x4D58_0001, "eco": 0x4D58_0002}
+ID_VALUE  = 0x4D58_0001
+REVISIONS = ("base", "eco")
+
+# Slots after a replay in which revision B merges an event into it
+MERGE_WINDOW = 2
 
 SENT    = "sent"
 PENDING = "pending"
 DROPPED = "dropped"
 PARITY  = "parity"
 NOTHING = "nothing"
+MERGED  = "merged"
 
 ADDRESS_BITS = 0xFFFF_FFFF_FFFF_FFFC
 LOW_GROUP    = 0x0000_0001_FFFF_FFFC
@@ -169,6 +174,8 @@ class MsixModel:
     """Outcome of every port transaction, taken one at a time in arrival order."""
 
     def __init__(self, revision: str = "base", auto_settle: bool = True):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision}")
         self.revision = revision
         self.auto_settle = auto_settle
         self.core_in_reset = False
@@ -192,6 +199,7 @@ class MsixModel:
         self.sweep_fifo: deque[int] = deque()
         self.full_sweep = False
         self.replays: deque[tuple[int, int]] = deque()
+        self.replay_slot: dict[int, int] = {}
 
     def hold_core_reset(self) -> None:
         self.core_in_reset = True
@@ -235,7 +243,8 @@ class MsixModel:
     # ------------------------------------------------------------------------
     # Events
     # ------------------------------------------------------------------------
-    def event(self, function: int, vector: int) -> str:
+    def event(self, function: int, vector: int, slot: int | None = None) -> str:
+        """slot is the bank's dispatch cycle, needed only where the forwarding window matters."""
         self._check_ready()
         index = vector_index(function, vector)
         if index is None or not self.enable[function]:
@@ -249,9 +258,24 @@ class MsixModel:
         if entry.mask or self.function_mask[function]:
             self.pending[index] = True
             return PENDING
+        if self._merged(index, slot):
+            return MERGED
         self._send(index, function)
         self.pending[index] = False
         return SENT
+
+    def _merged(self, index: int, slot: int | None) -> bool:
+        if self.revision != "eco" or slot is None or index not in self.replay_slot:
+            return False
+        return 1 <= slot - self.replay_slot[index] <= MERGE_WINDOW
+
+    def _replayed(self, index: int, function: int, slot: int | None) -> None:
+        self._send(index, function)
+        self.pending[index] = False
+        if slot is None:
+            self.replay_slot.pop(index, None)
+        else:
+            self.replay_slot[index] = slot
 
     # ------------------------------------------------------------------------
     # Replays
@@ -260,15 +284,14 @@ class MsixModel:
         return (self.enable[function] and not self.function_mask[function]
                 and not self.entries[index].mask)
 
-    def replay(self, function: int, vector: int) -> str:
+    def replay(self, function: int, vector: int, slot: int | None = None) -> str:
         index = vector_index(function, vector)
         if not (self.pending[index] and self._live(function, index)):
             return NOTHING
         if not self.entries[index].parity_good():
             self._parity_error(index)
             return PARITY
-        self._send(index, function)
-        self.pending[index] = False
+        self._replayed(index, function, slot)
         return SENT
 
     def _request_sweep(self, function: int) -> None:
@@ -280,7 +303,7 @@ class MsixModel:
     def sweep_busy(self) -> bool:
         return bool(self.replays or self.sweep_fifo or self.full_sweep)
 
-    def step_sweep(self) -> str | None:
+    def step_sweep(self, slot: int | None = None) -> str | None:
         """Run the sweep engine's next replay; None when it has nothing to do."""
         if not self.replays:
             if self.sweep_fifo:
@@ -293,7 +316,7 @@ class MsixModel:
             for function in functions:
                 self.replays.extend((function, vector) for vector in range(vector_count(function)))
         function, vector = self.replays.popleft()
-        return self.replay(function, vector)
+        return self.replay(function, vector, slot)
 
     def settle(self) -> None:
         while self.step_sweep() is not None:
@@ -303,7 +326,7 @@ class MsixModel:
     # Transaction-layer requests
     # ------------------------------------------------------------------------
     def request(self, write: bool, space: int, function: int, offset: int,
-                be: int = 0xFF, data: int = 0, tag: int = 0) -> Completion | None:
+                be: int = 0xFF, data: int = 0, tag: int = 0, slot: int | None = None) -> Completion | None:
         self._check_ready()
         if not self._supported(space, function, offset):
             self._count("req_unsup")
@@ -314,7 +337,7 @@ class MsixModel:
         if space == SPACE_TABLE:
             index = vector_index(function, offset >> 1)
             if write:
-                self._table_write(function, index, offset & 1, be, data)
+                self._table_write(function, index, offset & 1, be, data, slot)
                 return None
             return self._table_read(tag, index, offset & 1)
 
@@ -328,8 +351,9 @@ class MsixModel:
             return None
         return self._complete(tag, self.control_word(function), STATUS_OK)
 
-    def write(self, space: int, function: int, offset: int, data: int, be: int = 0xFF) -> None:
-        self.request(True, space, function, offset, be, data)
+    def write(self, space: int, function: int, offset: int, data: int, be: int = 0xFF,
+              slot: int | None = None) -> None:
+        self.request(True, space, function, offset, be, data, slot=slot)
 
     def read(self, space: int, function: int, offset: int, tag: int = 0) -> Completion:
         return self.request(False, space, function, offset, tag=tag)
@@ -357,7 +381,8 @@ class MsixModel:
             self._parity_error(index)
         return self._complete(tag, entry.qword(qword), STATUS_OK if good else STATUS_ERROR)
 
-    def _table_write(self, function: int, index: int, qword: int, be: int, data: int) -> None:
+    def _table_write(self, function: int, index: int, qword: int, be: int, data: int,
+                     slot: int | None = None) -> None:
         entry = self.entries[index]
         inject = self.inject_armed
         self.inject_armed = False
@@ -388,8 +413,7 @@ class MsixModel:
         if not entry.parity_good():
             self._parity_error(index)
         elif self.spare_free[bank_of(index)]:
-            self._send(index, function)
-            self.pending[index] = False
+            self._replayed(index, function, slot)
         else:
             self._count("replay_defer")
             self.full_sweep = True
@@ -447,7 +471,7 @@ class MsixModel:
     # ------------------------------------------------------------------------
     def register_read(self, address: int) -> int:
         if address == REG_ID:
-            return ID_VALUES[self.revision]
+            return ID_VALUE
         if address == REG_EVT_DROP:
             return self.counters["evt_drop"]
         if address == REG_REQ_UNSUP:

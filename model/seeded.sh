@@ -78,6 +78,17 @@ seed no_slot_rule pipeline "SRAM read and write-back in one cycle" \
 seed spare_slot_ignored pipeline "spare slots" \
   -e 's/^  spare_free := spare_in_use(s) < SPARE;/  spare_free := true;/'
 
+# ----------------------------------------------------------------------------
+# pipeline.m, revision B
+# ----------------------------------------------------------------------------
+seed eco_no_stage2_window pipeline "differs from one-at-a-time execution" \
+  -e 's/^  ECO        : false;$/  ECO        : true;/' \
+  -e 's/^      view_window  := s.stage2.replay_sent;$/      view_window  := false;/'
+
+seed eco_no_replay_behind_stage1 pipeline "differs from one-at-a-time execution" \
+  -e 's/^  ECO        : false;$/  ECO        : true;/' \
+  -e 's/^      behind       := s.stage1.replay_near & s.stage1.sent;$/      behind       := false;/'
+
 if [ $failures -ne 0 ]; then
   echo "$failures seeded bug(s) not caught"
   exit 1

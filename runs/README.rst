@@ -179,3 +179,4 @@ Records:
 * ``route_r3.rst``: the front end's clock-gate enables and input hold budget; the top's clock trees and strip height.
 * ``route_r4.rst``: the first routed front end and top, and the bank's post-route repair.
 * ``route_r5.rst``: the front end's placement density, reset-port setup and useful skew; the top's clock balance, floorplan grids and IR share; the sign-off runs of the front end and the top.
+* ``eco_e1.rst``: revision B's RTL patch, its synthesis, models and function checks on both revisions.

@@ -194,6 +194,8 @@ module msix_tb;
   // ==========================================================================
 
   string   test_name;
+  string   revision;
+  bit      revision_eco;
   real     period_ns;
   longint  cycle;
   longint  rcycle;
@@ -2384,8 +2386,13 @@ module msix_tb;
       foreach (results[k])
         if (k >= 12 && results[k] != 2)
           fail($sformatf("vector %0d: event %0d cycles after an unmasking write sent no message of its own", v, k));
-      if (!gaps.exists(1) || !gaps.exists(2))
+      if (revision_eco) begin
+        if (gaps.exists(1) || gaps.exists(2))
+          fail($sformatf("vector %0d: a replay and an event one or two slots apart sent two messages", v));
+      end
+      else if (!gaps.exists(1) || !gaps.exists(2)) begin
         fail($sformatf("vector %0d: events one and two slots after the unmasking write were not reached", v));
+      end
       note($sformatf("vector %0d: offsets merged up to %0d, slot gaps seen %p", v, last_single, gaps));
     endtask
 
@@ -2406,6 +2413,177 @@ module msix_tb;
         request_read(SPACE_PBA, fn, 0, start + gap);
         wait_quiet();
       end
+    endtask
+
+    // Vector v is pended and then replayed from cycle start, by an unmasking
+    // write or by the sweep of a Function Mask clear, while engines 1, 2 and
+    // on send an event for each probe at start + its offset. Returned are the
+    // messages of v and the first message of each other probe, in cycles from
+    // start. Every case leaves v's bit clear.
+    static task automatic window_trial(int v, int probes[$], int offsets[$], bit sweep, ref longint times[$],
+                                       ref longint probe_times[$]);
+      int     fn;
+      longint start;
+      fn = index_function(v);
+      if (sweep)
+        set_control(fn, 1'b1, 1'b1);
+      else
+        write_mask(v, 1'b1);
+      wait_quiet();
+      send_event(0, v);
+      wait_quiet();
+
+      optional_vector[v] = 1'b1;
+      log_messages       = 1'b1;
+      message_log[v].delete();
+      foreach (probes[i])
+        message_log[probes[i]].delete();
+      start = cycle + 8;
+      if (sweep)
+        set_control(fn, 1'b1, 1'b0, start);
+      else
+        write_mask(v, 1'b0, start);
+      foreach (probes[i])
+        send_event(1 + i, probes[i], start + offsets[i]);
+      wait_quiet();
+
+      optional_vector[v] = 1'b0;
+      for (int i = expected_messages[v].size() - 1; i >= 0; i--)
+        if (expected_messages[v][i].optional)
+          expected_messages[v].delete(i);
+      times.delete();
+      probe_times.delete();
+      foreach (message_log[v][i])
+        times.push_back(message_log[v][i] - start);
+      foreach (probes[i])
+        if (probes[i] != v && message_log[probes[i]].size() == 1)
+          probe_times.push_back(message_log[probes[i]][0] - start);
+      m_pend[v] = 1'b0;
+      read_pba(fn);
+      wait_quiet();
+    endtask
+
+    // Each offset runs twice. The probe, another entry of the same bank, sends
+    // its own message, so the gap to the replay's message is the slot
+    // distance. The event for v itself then meets the replay at that distance.
+    static task automatic replay_window(int v, int probe, bit sweep, int first_offset, int last_offset);
+      bit    reached[int];
+      int    required[4];
+      int    edge_after;
+      string kind;
+      string seen;
+      kind       = sweep ? "sweep replay" : "unmasking write";
+      edge_after = sweep ? 3 : 4;
+      for (int offset = first_offset; offset <= last_offset; offset++) begin
+        longint times[$];
+        longint probe_times[$];
+        int     distance;
+        int     expected;
+
+        window_trial(v, '{probe}, '{offset}, sweep, times, probe_times);
+        if (times.size() != 1 || probe_times.size() != 1) begin
+          fail($sformatf("vector %0d, %s, offset %0d: %0d replay and %0d probe messages, expected one each", v,
+                         kind, offset, times.size(), probe_times.size()));
+          continue;
+        end
+        distance = int'(probe_times[0] - times[0]);
+        reached[distance] = 1'b1;
+        if (distance == 0)
+          fail($sformatf("vector %0d, %s: two operations of bank %0d in one slot", v, kind, v % 4));
+        if (distance == 3 && !sweep)
+          fail($sformatf("vector %0d: an event read the table in the third slot after a table write to bank %0d",
+                         v, v % 4));
+
+        window_trial(v, '{v}, '{offset}, sweep, times, probe_times);
+        if (distance < 0)
+          expected = 1;
+        else if (revision_eco && distance <= 2)
+          expected = 1;
+        else
+          expected = 2;
+        if (times.size() != expected)
+          fail($sformatf("vector %0d, %s revision: event %0d slots after the %s gave %0d messages, expected %0d", v,
+                         revision, distance, kind, times.size(), expected));
+        else if (expected == 2 && times[1] - times[0] != distance)
+          fail($sformatf("vector %0d: messages of a replay and an event %0d slots apart left %0d cycles apart", v,
+                         distance, times[1] - times[0]));
+        if (verbose)
+          note($sformatf("vector %0d, %s, offset %0d: distance %0d, %0d messages", v, kind, offset, distance,
+                         times.size()));
+      end
+      required = '{-1, 1, 2, edge_after};
+      foreach (required[i])
+        if (!reached.exists(required[i]))
+          fail($sformatf("vector %0d: no event %0d slots after the %s", v, required[i], kind));
+      seen = "";
+      foreach (reached[distance])
+        seen = {seen, $sformatf(" %0d", distance)};
+      note($sformatf("vector %0d, %s: slot distances reached%s", v, kind, seen));
+    endtask
+
+    // Two events after one replay, the pipeline model's counterexample for a
+    // merged event that does not pass the replay on to the event behind it.
+    // In revision B both events in the window are merged, and a merged event
+    // does not stretch the window past the replay's second slot.
+    static task automatic replay_two_events(int v, bit sweep, int first_offset, int last_offset);
+      bit    reached[string];
+      string kind;
+      kind = sweep ? "sweep replay" : "unmasking write";
+      for (int first = first_offset; first < last_offset; first++) begin
+        for (int second = first + 1; second <= last_offset; second++) begin
+          longint times[$];
+          longint probe_times[$];
+          int     distance[2];
+          int     expected;
+
+          window_trial(v, '{v + 4, v + 8}, '{first, second}, sweep, times, probe_times);
+          if (times.size() != 1 || probe_times.size() != 2) begin
+            fail($sformatf("vector %0d, %s, offsets %0d and %0d: %0d replay and %0d probe messages", v, kind, first,
+                           second, times.size(), probe_times.size()));
+            continue;
+          end
+          distance[0] = int'(probe_times[0] - times[0]);
+          distance[1] = int'(probe_times[1] - times[0]);
+          if (verbose)
+            note($sformatf("vector %0d, %s, offsets %0d and %0d: distances %0d and %0d", v, kind, first, second,
+                           distance[0], distance[1]));
+          if (distance[0] <= 0 || distance[1] <= 0)
+            continue;
+          if (distance[0] == 1)
+            reached[distance[1] == 2 ? "in window" : "across edge"] = 1'b1;
+
+          window_trial(v, '{v, v}, '{first, second}, sweep, times, probe_times);
+          expected = 1;
+          foreach (distance[i])
+            if (!(revision_eco && distance[i] <= 2))
+              expected++;
+          if (times.size() != expected)
+            fail($sformatf("vector %0d, %s revision: events %0d and %0d slots after the %s gave %0d messages, expected %0d",
+                           v, revision, distance[0], distance[1], kind, times.size(), expected));
+        end
+      end
+      if (!reached.exists("in window") || !reached.exists("across edge"))
+        fail($sformatf("vector %0d: events one and two slots, or one and three or more, after the %s were not reached",
+                       v, kind));
+    endtask
+
+    // A merged event returns its credit at decide. With tl_msg stalled, one
+    // engine's events into the bank then fill the bank queue, the top's
+    // two-entry buffer and the engine's eight-entry buffer, and no more.
+    static task automatic full_queue(int v);
+      longint first;
+      longint held;
+      set_pattern(msg_pattern, READY_NEVER);
+      first = events_accepted;
+      for (int i = 0; i < QUEUE_DEPTH + 12; i++)
+        send_event(2, v);
+      cycles(200);
+      held = events_accepted - first;
+      if (held != QUEUE_DEPTH + 10)
+        fail($sformatf("bank %0d took %0d events while tl_msg was stalled, expected %0d", v % 4, held,
+                       QUEUE_DEPTH + 10));
+      set_pattern(msg_pattern, READY_ALWAYS);
+      wait_quiet();
     endtask
 
     static task automatic control_sweep(int fn, bit enable_variant, int first_offset, int last_offset);
@@ -2581,6 +2759,25 @@ module msix_tb;
       wait_quiet();
       event_after_unmask(9);
       event_after_unmask(vector_index(300, 1));
+
+      // Replay and event of one vector in and around the forwarding window, in
+      // every bank. VFs 1001 and 1002 hold the replayed vectors, and VFs 1003
+      // to 1006 the probes in the same banks.
+      for (int fn = 1001; fn <= 1006; fn++) begin
+        program_vector(vector_index(fn, 0), 1'b0);
+        program_vector(vector_index(fn, 1), 1'b0);
+        set_control(fn, 1'b1, 1'b0);
+      end
+      wait_quiet();
+      for (int b = 0; b < 4; b++) begin
+        int v;
+        v = vector_index(1001 + b / 2, b % 2);
+        replay_window(v, v + 4, 1'b0, -1, 5);
+        replay_window(v, v + 4, 1'b1, 4, 11);
+        replay_two_events(v, 1'b0, 2, 5);
+        replay_two_events(v, 1'b1, 7, 10);
+        full_queue(v + 4);
+      end
 
       // PBA reads in the slots after an unmasking write
       set_control(10, 1'b1, 1'b0);
@@ -3445,6 +3642,9 @@ module msix_tb;
       cycle_limit = 0;
       test_name   = "workload";
       void'($value$plusargs("test=%s", test_name));
+      revision = "base";
+      void'($value$plusargs("revision=%s", revision));
+      revision_eco = revision == "eco";
       verbose = $test$plusargs("verbose");
       if ($value$plusargs("seed=%d", seed))
         void'($urandom(seed));
@@ -3547,6 +3747,8 @@ module msix_tb;
       endcase
 
       initial_reset();
+      if (revision != "base" && revision != "eco")
+        fail($sformatf("unknown revision %s", revision));
 
       case (test_name)
         "workload":    test_workload();

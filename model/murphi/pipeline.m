@@ -8,7 +8,9 @@
 -- share one SRAM pair, so the pair select and the 4:1 read mux are left out.
 -- Parity is kept as one bad bit for the address word and one for the data
 -- word. A table write inverts the field that it writes, so that every write
--- changes the entry and a stale view cannot hide.
+-- changes the entry and a stale view cannot hide. ECO selects revision B, in
+-- which an event merges into a replay of its entry that sent one or two
+-- cycles before it.
 
 -- ----------------------------------------------------------------------------
 -- Sizes
@@ -21,6 +23,10 @@ const
   OPERATIONS : 4;
   INJECTIONS : 1;
   DRAIN      : 7;
+  WINDOW     : 2;
+
+  -- make model also checks a copy with ECO true
+  ECO        : false;
 
 type
   index_t  : scalarset(ENTRIES);
@@ -28,6 +34,7 @@ type
   slot_t   : 0..SLOTS-1;
   count_t  : 0..SLOTS;
   return_t : 0..2;
+  age_t    : 0..WINDOW+1;
 
   kind_t  : enum { EVENT, REPLAY, TWRITE, TREAD, PBA };
   write_t : enum { ADDRESS_FULL, ADDRESS_PARTIAL, DATA_FULL, DATA_PARTIAL };
@@ -63,12 +70,17 @@ type
     pending   : boolean;
   end;
 
+  -- sent, replay_near and replay_sent are the ECO's flags of the decide
+  -- register (stage 1) and of stage 2, false in the base revision
   forward_t : record
-    valid   : boolean;
-    entry   : index_t;
-    word    : entry_t;
-    pending : boolean;
-    write   : boolean;
+    valid       : boolean;
+    entry       : index_t;
+    word        : entry_t;
+    pending     : boolean;
+    write       : boolean;
+    sent        : boolean;
+    replay_near : boolean;
+    replay_sent : boolean;
   end;
 
   outcome_t : record
@@ -110,6 +122,7 @@ type
 
     reference          : array[index_t] of entry_t;
     reference_pending  : array[index_t] of boolean;
+    reference_age      : array[index_t] of age_t;
   end;
 
 -- ----------------------------------------------------------------------------
@@ -206,7 +219,7 @@ end;
 -- Shared by the pipeline and the reference, which differ only in the entry
 -- and pending bit that they hand in.
 procedure execute(operation : operation_t; old : entry_t; old_pending : boolean;
-                  spare_free : boolean; var result : outcome_t);
+                  spare_free : boolean; merge : boolean; var result : outcome_t);
 var unmasked : boolean;
 begin
   result.word             := old;
@@ -228,6 +241,8 @@ begin
       result.return_at_decide := true;
     elsif old.mask | !operation.live then
       result.pending          := true;
+      result.return_at_decide := true;
+    elsif merge then
       result.return_at_decide := true;
     else
       result.send    := true;
@@ -302,6 +317,8 @@ var
   old_pba      : array[index_t] of boolean;
   view         : entry_t;
   view_pending : boolean;
+  view_window  : boolean;
+  behind       : boolean;
   outcome      : outcome_t;
   expected     : outcome_t;
   spare_free   : boolean;
@@ -316,6 +333,15 @@ begin
   old_pba    := s.pba;
   spare_free := spare_in_use(s) < SPARE;
   returned   := 0;
+
+  -- Cycles since each entry's last sent replay, counted in the reference
+  if ECO then
+    for i : index_t do
+      if s.reference_age[i] < WINDOW + 1 then
+        s.reference_age[i] := s.reference_age[i] + 1;
+      end;
+    end;
+  end;
 
   -- E5 read of the operation register's op
   fetched.valid := s.operation_register.valid;
@@ -352,27 +378,39 @@ begin
     e            := s.read_data.operation.entry;
     view         := s.read_data.word;
     view_pending := s.read_data.pending;
+    view_window  := false;
+    behind       := false;
     if s.stage2.valid & s.stage2.entry = e then
       view         := s.stage2.word;
       view_pending := s.stage2.pending;
+      view_window  := s.stage2.replay_sent;
     end;
     if s.stage1.valid & s.stage1.entry = e then
       view         := s.stage1.word;
       view_pending := s.stage1.pending;
+      view_window  := s.stage1.replay_near;
+      behind       := s.stage1.replay_near & s.stage1.sent;
     end;
 
-    execute(s.read_data.operation, view, view_pending, spare_free, outcome);
-    execute(s.read_data.operation, s.reference[e], s.reference_pending[e], spare_free, expected);
+    execute(s.read_data.operation, view, view_pending, spare_free, view_window, outcome);
+    execute(s.read_data.operation, s.reference[e], s.reference_pending[e], spare_free,
+            ECO & s.reference_age[e] >= 1 & s.reference_age[e] <= WINDOW, expected);
     assert same_outcome(outcome, expected) "decide differs from one-at-a-time execution";
     s.reference[e]         := expected.word;
     s.reference_pending[e] := expected.pending;
+    if ECO & expected.send & s.read_data.operation.kind != EVENT then
+      s.reference_age[e] := 0;
+    end;
 
-    s.pba[e]        := outcome.pending;
-    decided.valid   := true;
-    decided.entry   := e;
-    decided.word    := outcome.word;
-    decided.pending := outcome.pending;
-    decided.write   := s.read_data.operation.kind = TWRITE;
+    s.pba[e]            := outcome.pending;
+    decided.valid       := true;
+    decided.entry       := e;
+    decided.word        := outcome.word;
+    decided.pending     := outcome.pending;
+    decided.write       := s.read_data.operation.kind = TWRITE;
+    decided.sent        := ECO & outcome.send;
+    decided.replay_near := ECO & ((outcome.send & s.read_data.operation.kind != EVENT) | behind);
+    decided.replay_sent := false;
     if outcome.return_at_decide then
       returned := returned + 1;
     end;
@@ -420,7 +458,10 @@ begin
   -- Stage shifts
   s.stage2 := s.stage1;
   if s.stage2.valid then
-    s.stage2.write := false;
+    s.stage2.write       := false;
+    s.stage2.replay_sent := s.stage1.replay_near & s.stage1.sent;
+    s.stage2.sent        := false;
+    s.stage2.replay_near := false;
   else
     undefine s.stage2;
     s.stage2.valid := false;
@@ -470,6 +511,7 @@ begin
     bank.pba[i]               := false;
     bank.reference[i]         := bank.sram[i];
     bank.reference_pending[i] := false;
+    bank.reference_age[i]     := WINDOW + 1;
   end;
 
   bank.dispatch.valid           := false;

@@ -5,7 +5,7 @@
 import pytest
 
 from msix_model import (
-    COUNTER_MAX, DROPPED, ID_VALUES, NOTHING, PARITY, PENDING, PortNotReady,
+    COUNTER_MAX, DROPPED, ID_VALUE, MERGED, NOTHING, PARITY, PENDING, PortNotReady,
     REG_EVT_DROP, REG_ID, REG_PARITY_ERR, REG_PARITY_INJECT, REG_PARITY_STATUS,
     REG_REPLAY_DEFER, REG_REQ_UNSUP, RING_READ, RING_RESP_ERROR, RING_RESP_OK,
     RING_WRITE, SENT, SPACE_CONTROL, SPACE_PBA, SPACE_TABLE, STATUS_ERROR,
@@ -224,6 +224,92 @@ def test_replay_and_event_in_base_revision_send_two_messages(model):
     set_mask(model, 0, 8, False)
     assert model.event(0, 8) == SENT
     assert len(model.messages) == 2
+
+
+# ----------------------------------------------------------------------------
+# Replay and event in the forwarding window
+# ----------------------------------------------------------------------------
+# The replay is dispatched to its bank in slot 100 and the event in slot
+# 100 + distance. A negative distance puts the event first.
+def replay_then_event(revision, kind, distance, function=0, vector=8):
+    model = MsixModel(revision=revision, auto_settle=False)
+    index = vector_index(function, vector)
+    program(model, function, vector, 0xFEE0_0000, 0x55, True)
+    control(model, function, True, False)
+    model.settle()
+    assert model.event(function, vector) == PENDING
+    if kind == "sweep":
+        control(model, function, True, True)
+        set_mask(model, function, vector, False)
+    outcomes = {}
+    for slot in sorted((100, 100 + distance)):
+        if slot != 100:
+            outcomes["event"] = model.event(function, vector, slot=slot)
+        elif kind == "write":
+            model.write(SPACE_TABLE, function, 2 * vector + 1, 0x55, be=0x1F, slot=slot)
+        else:
+            control(model, function, True, False)
+            while model.sweep_busy():
+                model.step_sweep(slot=slot if model.replays and model.replays[0][1] == vector else None)
+    return model, index, outcomes
+
+
+@pytest.mark.parametrize("kind", ["write", "sweep"])
+@pytest.mark.parametrize("revision, distance, messages", [
+    ("base", -1, 1), ("base", 1, 2), ("base", 2, 2), ("base", 3, 2),
+    ("eco", -1, 1), ("eco", 1, 1), ("eco", 2, 1), ("eco", 3, 2),
+])
+def test_replay_and_event_by_slot_distance(kind, revision, distance, messages):
+    model, index, outcomes = replay_then_event(revision, kind, distance)
+    assert len(model.messages) == messages
+    assert not model.pending[index]
+    assert model.read(SPACE_PBA, 0, 0).data == 0
+    if distance < 0:
+        assert outcomes["event"] == PENDING
+    else:
+        assert outcomes["event"] == (MERGED if messages == 1 else SENT)
+    for address in (REG_EVT_DROP, REG_PARITY_ERR, REG_REPLAY_DEFER):
+        assert ring_read(model, address) == 0
+
+
+def test_events_without_slots_are_never_merged():
+    model = MsixModel(revision="eco")
+    model.write(SPACE_TABLE, 0, 16, 0xFEE0_0000)
+    pend_masked(model, 0, 8)
+    set_mask(model, 0, 8, False)
+    assert model.event(0, 8) == SENT
+    assert len(model.messages) == 2
+
+
+def test_second_event_in_the_window_is_merged_too():
+    model, index, _ = replay_then_event("eco", "write", 1)
+    assert model.event(0, 8, slot=102) == MERGED
+    assert model.event(0, 8, slot=103) == SENT
+    assert len(model.messages) == 2
+
+
+def test_event_under_function_mask_in_the_window_pends():
+    model, index, _ = replay_then_event("eco", "write", 1)
+    control(model, 0, True, True)
+    assert model.event(0, 8, slot=102) == PENDING
+    assert model.pending[index]
+
+
+def test_replay_that_sent_nothing_merges_nothing():
+    model = MsixModel(revision="eco", auto_settle=False)
+    program(model, 0, 8, 0xFEE0_0000, 0x55, True)
+    control(model, 0, True, False)
+    model.settle()
+    model.write(SPACE_TABLE, 0, 17, 0x55, be=0x1F, slot=100)
+    assert model.event(0, 8, slot=101) == SENT
+    assert len(model.messages) == 1
+
+
+def test_replay_of_another_vector_merges_nothing():
+    model, _, _ = replay_then_event("eco", "write", 5)
+    program(model, 0, 12, 0x1000, 0x12, False)
+    assert model.event(0, 12, slot=106) == SENT
+    assert len(model.messages) == 3
 
 
 # ----------------------------------------------------------------------------
@@ -640,9 +726,14 @@ def test_counter_write_clears(model):
     assert ring_read(model, REG_REQ_UNSUP) == 1
 
 
-def test_ring_id_of_each_revision():
-    assert ring_read(MsixModel(), REG_ID) == ID_VALUES["base"] == 0x4D58_0001
-    assert ring_read(MsixModel(revision="eco"), REG_ID) == 0x4D58_0002
+def test_ring_id_is_the_same_in_both_revisions():
+    assert ring_read(MsixModel(), REG_ID) == ID_VALUE == 0x4D58_0001
+    assert ring_read(MsixModel(revision="eco"), REG_ID) == 0x4D58_0001
+
+
+def test_unknown_revision_is_refused():
+    with pytest.raises(ValueError):
+        MsixModel(revision="c")
 
 
 def test_ring_id_write_is_ignored(model):
