@@ -92,10 +92,13 @@ proc read_shift_mode {} {
   unset_case_analysis [get_ports scan_en]
 }
 
+# The scan inputs' own margin is the whole margin here, so that a shift
+# miss at a scan input does not bring buffers to every other shift path
+# under the level's hold margin (44 endpoints on the top of run R5).
 read_shift_mode
 if {[sta::worst_slack -min] < 0} {
   tighten_scan_in_hold
-  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+  repair_timing -hold -hold_margin 0 -max_buffer_percent $hold_buffer_percent
 } else {
   puts "ECO: no hold miss in shift mode"
 }
@@ -116,9 +119,20 @@ global_route -end_incremental -congestion_report_file $reports/6_4_congestion.rp
 eco_destroy_wires $touched
 
 # A pin with no access point (DRT-1231) can stop the router on a net that
-# the change did not touch. The block is then routed again whole from its
-# guides.
-if {[catch {eco_detailed_route $reports 6_4} message]} {
+# the change did not touch, and the route of the changed nets alone may not
+# come clean. The block is then routed again whole from its guides.
+# Markers that the router keeps are first cleared by routing their nets again.
+set routed [expr {![catch {eco_detailed_route $reports 6_4 $eco_route_rounds} message]}]
+if {!$routed} {
+  set marked [eco_marker_nets $reports/6_4_drc.rpt]
+  puts "ECO: detailed route of the changed nets left markers ($message); [llength $marked] nets marked are routed again"
+  if {[llength $marked] > 0} {
+    eco_destroy_wires $marked
+    set touched [lsort -unique [concat $touched $marked]]
+    set routed [expr {![catch {eco_detailed_route $reports 6_4 $eco_route_rounds} message]}]
+  }
+}
+if {!$routed} {
   puts "ECO: detailed route of the changed nets failed ($message); every net is routed again"
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -126,7 +140,7 @@ if {[catch {eco_detailed_route $reports 6_4} message]} {
     }
   }
   set touched [lmap net [$block getNets] {$net getName}]
-  eco_detailed_route $reports 6_4
+  eco_detailed_route $reports 6_4 $route_rounds
 }
 
 eco_report_changes $reports/6_4_eco_changes.rpt ECO $cells_before $touched

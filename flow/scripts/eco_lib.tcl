@@ -63,9 +63,14 @@ proc eco_cell_changes {before} {
 # another kind of driver is reported.
 set eco_buffer_steps {BUFx2 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f}
 
+# A partition's or a macro's pin has no slew limit of its own, so only the
+# cells' pins count.
 proc eco_net_slew {net} {
   set worst 0.0
   foreach pin [get_pins -quiet -of_objects $net] {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      continue
+    }
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
   return $worst
@@ -200,11 +205,19 @@ proc eco_destroy_wires {net_names} {
 }
 
 # Detailed route of the open nets, then antennas. Nets with wires are kept.
-proc eco_detailed_route {reports label} {
-  global min_layer max_layer min_clock_layer route_rounds antenna_rounds
+# The router takes the whole block in its first round, however small the
+# change, and on the top of run R5 it then held about 420 spacing markers on
+# M1 and M2 through its later rounds. A route that is not clean after
+# rounds rounds is given up, so that the caller can route the block again.
+proc eco_detailed_route {reports label rounds} {
+  global min_layer max_layer min_clock_layer antenna_rounds
   set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
-  set route_args [list -droute_end_iter $route_rounds -output_drc $reports/${label}_drc.rpt -verbose 1]
+  set route_args [list -droute_end_iter $rounds -output_drc $reports/${label}_drc.rpt -verbose 1]
   detailed_route {*}$route_args
+  set markers [drt::detailed_route_num_drvs]
+  if {$markers > 0} {
+    error "$markers router markers after $rounds rounds"
+  }
   set round 0
   while {[check_antennas] > 0 && $round < $antenna_rounds} {
     repair_antennas
@@ -215,6 +228,21 @@ proc eco_detailed_route {reports label} {
   if {![design_is_routed]} {
     error "ECO: unrouted nets remain"
   }
+}
+
+# Nets named in the router's marker report
+proc eco_marker_nets {report} {
+  if {![file exists $report]} {
+    return {}
+  }
+  set channel [open $report]
+  set text    [read $channel]
+  close $channel
+  set names [dict create]
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    dict set names [string map {\\ {}} $name] 1
+  }
+  return [dict keys $names]
 }
 
 proc eco_report_changes {file label cells_before net_names} {

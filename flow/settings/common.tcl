@@ -137,6 +137,11 @@ set min_clock_layer   M4
 set antenna_rounds    3
 set eco_repair        1
 set route_rounds      64
+# Rounds of the post-route repair's route of its changed nets alone. The
+# router held 422 markers on the top and 1,352 on the front end after its
+# first round on a routed database read from disk (run R6), so the rounds
+# are few before the marked nets and then the whole block are routed again.
+set eco_route_rounds  2
 # The filler keeps the implant of its neighbours, so every Vt has its own.
 set fill_cells        {}
 foreach vt $vt_tags {

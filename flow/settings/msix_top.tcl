@@ -85,10 +85,9 @@ set route_slew_margin 50
 set scan_in_hold_margin 40
 
 # The post-route repair runs only on a true miss and routes only the nets
-# that it changes. A whole second route of the top moved its worst hold by
-# 3.8 ps in a trial (run R5), which the margin of 8 ps covers where the
-# router falls back to one.
-set eco_hold_margin   8
+# that it changes, so the level keeps the common hold margin. A whole second
+# route of the top moved its worst hold by 3.8 ps in a trial (run R5).
+set eco_hold_margin   4
 set eco_repair        1
 
 # ----------------------------------------------------------------------------
