@@ -165,6 +165,39 @@ estimates.
      - 0 (the command's DRC on 173 of 864 windows, LVS clean)
      - 1,160.54 (own cells)
      - n/a
+   * - R6
+     - 25f781d
+     - msix_bank
+     - routed, SIGNOFF PASS
+     - +1.8 (sign-off command)
+     - 0
+     - +3.9 shift FF (sign-off command)
+     - 0
+     - 0 (the command's DRC and LVS clean)
+     - 2,874.32
+     - 57.2% (cells and macros over the core, routed)
+   * - R6
+     - 25f781d
+     - msix_frontend
+     - routed, sign-off command: all but setup
+     - -5.0 (sign-off command)
+     - -5.0
+     - +4.9 func FF
+     - 0
+     - 0 (the command's DRC and LVS clean)
+     - 2,769.91
+     - 65.8% (cells and macros over the core, routed)
+   * - R6
+     - 25f781d
+     - msix_top
+     - detailed route, third round when stopped
+     - +30.7 (after global route)
+     - 0
+     - +7.6 func FF (after global route)
+     - 0
+     - 442 router violations after two rounds
+     - n/a
+     - n/a
 
 Records:
 
@@ -179,4 +212,6 @@ Records:
 * ``route_r3.rst``: the front end's clock-gate enables and input hold budget; the top's clock trees and strip height.
 * ``route_r4.rst``: the first routed front end and top, and the bank's post-route repair.
 * ``route_r5.rst``: the front end's placement density, reset-port setup and useful skew; the top's clock balance, floorplan grids and IR share; the sign-off runs of the front end and the top.
+* ``mutants_m2.rst``: the macro-enable check and the mutants caught with it.
+* ``route_r6.rst``: every level rebuilt after the review of the first pass; the bank signed off, the front end's reset budget, the top's leaf drivers and balance, and the post-route ECO on a database read from disk.
 * ``eco_e1.rst``: revision B's RTL patch, its synthesis, models and function checks on both revisions.

@@ -7,18 +7,18 @@ msix_bank,bench_mixed_request_share,0.028
 msix_bank,bench_single_bank_messages_per_cycle,1
 msix_bank,bench_workload_end_ns,4534.4
 msix_bank,bench_workload_start_ns,2310.4
-msix_bank,cell_area_um2,2868.27
+msix_bank,cell_area_um2,2874.32
 msix_bank,core_area_um2,12652.3
 msix_bank,die_area_um2,12710.9
 msix_bank,excepted_endpoints,0
 msix_bank,exceptions,2
-msix_bank,hold_slack_ns,0.004672
+msix_bank,hold_slack_ns,0.003909
 msix_bank,period_ns,1.111
-msix_bank,power_mw,35.0743
-msix_bank,setup_slack_ns,0.002015
-msix_bank,synth_cells,13005
-msix_bank,timed_endpoints,18056
-msix_bank,wire_length_um,139634
+msix_bank,power_mw,35.0981
+msix_bank,setup_slack_ns,0.001758
+msix_bank,synth_cells,13004
+msix_bank,timed_endpoints,18050
+msix_bank,wire_length_um,140808
 msix_frontend,bench_cycles,4822
 msix_frontend,bench_max_latency_cycles,10
 msix_frontend,bench_messages_per_cycle,1
@@ -27,18 +27,18 @@ msix_frontend,bench_mixed_request_share,0.028
 msix_frontend,bench_single_bank_messages_per_cycle,1
 msix_frontend,bench_workload_end_ns,4534.4
 msix_frontend,bench_workload_start_ns,2310.4
-msix_frontend,cell_area_um2,2699.97
+msix_frontend,cell_area_um2,2769.91
 msix_frontend,core_area_um2,4607.41
 msix_frontend,die_area_um2,4660.72
 msix_frontend,excepted_endpoints,0
 msix_frontend,exceptions,2
-msix_frontend,hold_slack_ns,0.003797
+msix_frontend,hold_slack_ns,0.00486
 msix_frontend,period_ns,1.111
-msix_frontend,power_mw,10.646
-msix_frontend,setup_slack_ns,-0.010556
-msix_frontend,synth_cells,12277
-msix_frontend,timed_endpoints,15760
-msix_frontend,wire_length_um,103649
+msix_frontend,power_mw,10.6874
+msix_frontend,setup_slack_ns,-0.005004
+msix_frontend,synth_cells,12107
+msix_frontend,timed_endpoints,15696
+msix_frontend,wire_length_um,109500
 msix_top,bench_cycles,4822
 msix_top,bench_max_latency_cycles,10
 msix_top,bench_messages_per_cycle,1

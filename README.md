@@ -17,31 +17,36 @@ an event front end (`msix_frontend`, one two-port SRAM) and an L-shaped top
 
 ## Status
 
-The RTL is frozen (specification, section 1). The partition outlines are
-72 x 176.54 um for the bank and 68 x 68.54 um for the front end, and the top
-is an L of 310.068 x 268.65 um with the notch corner at (79.11, 198.99).
+The RTL is frozen (specification, section 1), with the interface changes of
+the review of the first full pass (design review, rows 19 to 23). The
+partition outlines are 72 x 176.54 um for the bank and 68 x 68.54 um for the
+front end, and the top is an L of 310.068 x 268.65 um with the notch corner at
+(79.11, 198.99). The netlist is not frozen yet.
 
-Every level is routed to GDS through `make`, and the sign-off command has run
-in full on each (runs R4 and R5). The design as a whole is not signed off:
+Run R6 rebuilt every level from synthesis after that review. The design as a
+whole is not signed off:
 
-- The bank partition is signed off: SIGNOFF PASS (run R4).
+- The bank partition is signed off: SIGNOFF PASS, the outline goal included
+  (run R6).
 - The front end passes every check of the sign-off command but setup: it
-  misses by 10.6 ps at the slow corner, on paths from its reset port into 15
-  flops (run R5).
-- The top meets setup at every corner and hold in func mode. It misses hold
-  by 16.6 ps on one shift path, slew by 10 ps on one port buffer's net, and
-  clock slew at TT on 15 of 972 pins (worst 89.7 ps against 60). Its DRC
-  and LVS pass.
+  misses by 5.0 ps at the slow corner on one clock-gate enable (run R6). The
+  reset path that missed in run R5 now meets with its 40% budget.
+- The top of run R6 had not finished detailed routing when the session's
+  runs stopped. Its figures below are still run R5's: setup met at every
+  corner, one shift hold path at -16.6 ps, one slew 10 ps over its limit and
+  clock slew at TT over 60 ps on 15 of 972 pins. The flow changes for each
+  of those are in the run R6 build (runs/route_r6.rst).
 - The sign-off command's IR-drop analysis of the top cannot serve a
   hierarchy: it draws each partition's whole power from one node of its
   supply pin, and reads 5.3% there. That item stays open as a tool item. The
   project's own check, `make top-ir`, stands in for it: it solves the top's
-  share as the specification splits it, 0.78% against 1.5%.
-- Flat timing across the hierarchy meets setup (+23.3 ps) and hold
-  (+4.5 ps). The skew between the partitions' boundary registers is 33.6 ps
-  at the slow corner, against a budget of 30 ps.
-- The scan flush shifts all 24 chains of the final netlists, and the targets
-  that the command does not measure pass.
+  share as the specification splits it, 0.78% against 1.5% (run R5).
+- Flat timing across the hierarchy (run R5) met setup and hold and missed
+  its 30 ps skew budget between partitions by 3.6 ps; run R6's tree puts the
+  partitions within 7.5 ps of each other at SS in its placement estimate.
+- Revision B (the ECO of requirements section 7) is specified, modelled and
+  tested in RTL on both revisions (runs/eco_e1.rst). Its script on the routed
+  bank database is not finished.
 
 Every open item stands in `signoff/pending` with its figure.
 
@@ -52,26 +57,27 @@ Figures that rest on the SRAMs' typical-only Liberty are estimates.
 
 | Target | Goal | Result | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.111 ns | bank +2.0 ps, signed off (R4); front end -10.6 ps, from the reset port into 15 flops; top met at every corner (sign-off command) | R4, 7466b1b; R5, 0090694 |
-| Hold in both modes | met at FF | bank +4.7 ps, signed off (R4); front end +3.8 ps; top met in func mode, -16.6 ps on one shift path at SS (sign-off command); the top's tree took 374 hold buffers (R4: 2,840) | R4, 7466b1b; R5, 0090694 |
+| Core clock at SS, 0.63 V, 100 C | 1.111 ns | bank +1.8 ps, signed off; front end -5.0 ps on one clock-gate enable (R6); top met at every corner (R5) | R6, 25f781d; R5, 0090694 |
+| Hold in both modes | met at FF | bank +3.9 ps, signed off; front end +4.9 ps (R6); top met in func mode, -16.6 ps on one shift path at SS (R5) | R6, 25f781d; R5, 0090694 |
 | Flat timing across the hierarchy, final netlists | setup and hold met; 30 ps of skew between partitions | setup +23.3 ps at func SS, hold +4.5 ps at FF; skew between the partitions' boundary registers 33.6 ps at SS | R5, 0090694 (`make flat-timing FLAT_STAGE=6_final`) |
 | Scan chains | at most about 1,200 flops, within one partition and domain | 24 chains, 21,232 flops, all shift on the final netlists | R5, 0090694 (`make scan SCAN_STAGE=6_final`) |
 | Throughput | 1.0 message per cycle | 1.000 (`+test=workload`) | B1, 1789f51 |
 | Uncontended latency | <= 13 cycles | 10 (`+test=latency`) | B1, 1789f51 |
 | One message per cycle into one bank at depths 8 and 20 | 1.0 | 1.000 at both depths | B1, 1789f51 |
-| Mutants caught (bars 26 of 30, 14 of 20 in control) | every level | top 27 and 20, bank 30 and 18, front end 27 and 19 | M1, 5807735 |
+| Mutants caught (bars 26 of 30, 14 of 20 in control) | every level | top 27 and 20, bank 30 and 20 (with the macro-enable check of its extra bench), front end 27 and 19 | M2, b580567 |
 | Coverage (bar 90%) | lines and branches, in CI | bank and front end 100%; top 99.65% lines, 99.00% branches | CI, f1c67b2 |
 | Uncertainty | 33 ps setup, 8 ps hold | in the constraints of every level and mode | early sign-off in CI |
 | Port budgets | events 600 ps, transaction layer 450 ps, ring 4 ns | in the top's constraints | early sign-off in CI |
 | SLVT share | <= 35% of cells | bank 0.1%, front end 3.4%, top 4.3%, whole block 1.0% (final databases) | R5, 0090694 (`make targets`) |
-| Partition utilization at RTL freeze | 54% | bank 53.3%, front end 52.7% | P1 and R3, 0388c7e |
+| Partition utilization at RTL freeze | 54% | bank 53.3%, front end 52.9% (cells after the scan swap, taps and macros over the core rows) | R6, 25f781d |
+| Outline (die area goal) | bank 12,711 um2, front end 4,661 um2, top 83,300 um2 | bank 12,710.9, front end 4,660.7 um2 (sign-off command, R6); top 83,299.8 um2 (R5) | R6, 25f781d; R5, 0090694 |
 | Channels between partitions | <= 10 um | 4.896, 9.648 and 4.896 um after the partitions moved onto the top's grids; the strip (20.0 um) holds top logic | R5, 0090694 (`make targets`) |
-| Static IR drop | 1.5% per partition, 1.5% top | bank 0.366%, front end 1.24% (VDD) and 1.15% (VSS) at their M6 crossings (sign-off command); top 0.782% by `make top-ir` (the command reads 5.33% at one node of a bank's pin, a tool item); estimates on the SRAMs' given powers | R4, 7466b1b; R5, 0090694 |
+| Static IR drop | 1.5% per partition, 1.5% top | bank 0.381%, front end 1.235% at their M6 crossings (sign-off command, R6); top 0.782% by `make top-ir` (the command reads 5.33% at one node of a bank's pin, a tool item, R5); estimates on the SRAMs' given powers | R6, 25f781d; R5, 0090694 |
 | Routing layers | partitions M1-M5, top M1-M7 | every level routed within them, no router violation | R4, R5 |
-| Size (estimate) | about 110,000 cells, 33 SRAMs | 69,189 cells synthesized, 33 SRAMs; bank 13,005 at depth 20, front end 12,277, top 4,892 | S1 and R3 |
-| Power, sustained workload | reported | bank 35.07 mW, front end 10.65 mW, top's own cells 3.06 mW at TT; 154.0 mW for the block (the top's run) (estimates on the SRAMs' given powers) | R4, 7466b1b; R5, 0090694 |
-| DRC and LVS | clean | every level clean in the sign-off command (its deck on sampled windows: 173 of the top's 864); LVS traced to the partitions' pins at the top | R4, 7466b1b; R5, 0090694 |
-| ECO revision | one message when a replay and an event meet | not started | open |
+| Size (estimate) | about 110,000 cells, 33 SRAMs | 68,810 cells synthesized, 33 SRAMs; bank 13,004 at depth 20, front end 12,107, top 4,687 | R6, 25f781d |
+| Power, sustained workload | reported | bank 35.10 mW, front end 10.69 mW at TT (R6); 154.0 mW for the block (the top's run, R5) (estimates on the SRAMs' given powers) | R6, 25f781d; R5, 0090694 |
+| DRC and LVS | clean | bank and front end clean in the sign-off command (R6); top clean (R5; its deck on sampled windows, 173 of 864) | R6, 25f781d; R5, 0090694 |
+| ECO revision | one message when a replay and an event meet | specified; one message at distances 1 and 2 in every bank in the testbench; models checked; bank of revision B 13,017 cells, 4,136 flops; the script on the routed database is not finished | E1, 076b21e |
 
 The design comes out at 63% of the cell estimate with the queue depth at 20,
 the largest accepted depth; the flops are near their estimates and the logic
@@ -118,6 +124,7 @@ sign-off of every level.
 | `make flat-timing` | flat timing of the top with every partition's netlist (stage set by `FLAT_STAGE`) |
 | `make targets` | utilization, channel and SLVT targets on every level (`make targets-bad` must fail on each) |
 | `make top-ir` | the top's share of the static IR drop, from its M7 pins to the partitions' V5 vias (`make top-ir-bad` must fail) |
+| `make eco-rtl`, `make eco-synth`, `make eco-bench` | revision B's RTL (the patches of `eco/` on a copy), its synthesized bank, and its function checks |
 | `make signoff` | every level to GDS and views, the sign-off command on each, then the scan flush, flat timing, targets, the top's IR share and the four-state run |
 
 The sign-off command does not trace scan chains, time the hierarchy flat or
@@ -125,7 +132,8 @@ measure utilization, channels and the SLVT share; the project's own scripts
 above do. Its IR-drop analysis of the top puts each partition's power on one
 node (a tool item in `signoff/pending`), so `make top-ir` stands in for the
 top's share. The stage `eco` repairs the last true misses on the routed
-database; any change there routes the block again, so the front end and the
-top list their misses instead (run R5).
+database. Its route of the changed nets alone has not come clean on a
+database read from disk (run R6), so it falls back to routing the whole
+block.
 
 Build outputs go to `build/`.
