@@ -103,3 +103,57 @@ The frozen comparison was seen to fail on a copy in which one clock gate
 
   clock u_decide.u_cpl_gate.u_icg: ('ICGx2_ASAP7_75t_R', [45792, 94500], 'MX') -> ('ICGx2_ASAP7_75t_R', [46332, 94500], 'MX')
   [ERROR] clock changed
+
+4 Routing
+=========
+
+The stage started an incremental global route, destroyed the wires of the
+435 nets that the patch touched, and routed them again with
+``eco_detailed_route`` on M2 to M5. The route did not come clean in the time
+of the run. The router's markers after each round are given in the
+following table, with a route of the unchanged base database, read from
+disk in the same way, for comparison.
+
+==========================  ===========  ===========  ===============
+Run                         Round 0      Round 1      Time per round
+==========================  ===========  ===========  ===============
+Base, nothing changed       548          stopped      22 min
+Revision B, 435 nets        5,054        1,170        21 and 22 min
+==========================  ===========  ===========  ===============
+
+The base route shows the known fault on its own. With nothing changed, the
+first round leaves 548 markers, all metal spacing, on M1 (142), M2 (405)
+and M3 (1), so these markers come from reading the routed database and not
+from the change. Revision B keeps the same kind after its second round::
+
+  Viol/Layer          M1     M2     M3     V3     M4     V4     M5
+  Metal Spacing      143    424     34      0     16      0      4
+  Min Area           198      0      0      0      0      0      0
+  Short                1     64     48      0     12      1      8
+  eolKeepOut           0     84     27      0     39      0      3
+
+The markers of the change itself (shorts, end-of-line keep-outs and cut
+spacing on M2 to M5) fell from about 4,500 to about 400 between the two
+rounds, and would be expected to clear in a few more. The M1 and M2 spacing
+markers did not fall, and the M1 minimum-area markers are new in the second
+round. The total wire length is 164,646 um against 140,807 um for the base,
+and most of the difference comes from the 192 PBA gates that now sit in the
+fence.
+
+The stage asks for two rounds, but the router ran a third, and the stage
+was stopped during it for time. No routed database of revision B was
+written. The placed database with the changed nets unrouted is
+``msix_bank-eco/6_4_2_placed.odb``.
+
+5 Not done
+==========
+
+- The route of the changed nets is not clean, and the cause of the M1 and
+  M2 spacing markers on a database read from disk is not found. Routing
+  with ``-no_pin_access`` and a DEF round trip were not tried.
+- The equivalence check against revision B's RTL was not run. The patch
+  rests on functional matching by random simulation.
+- Timing, antennas and the scan flush were not run on the patched database.
+- The PBA gates would be better patched in place, by reconnecting each
+  removed OA21's own instance, which would leave about 20 cells added and
+  none of the long wires. That was not tried.
