@@ -190,12 +190,12 @@ estimates.
    * - R6
      - 25f781d
      - msix_top
-     - detailed route, third round when stopped
-     - +30.7 (after global route)
+     - routed, sign-off command: all but slack and the tool item
+     - +59.3 (sign-off command)
      - 0
-     - +7.6 func FF (after global route)
+     - -1.1 func and shift FF, one endpoint (sign-off command)
      - 0
-     - 442 router violations after two rounds
+     - 0 router violations
      - n/a
      - n/a
 
@@ -215,3 +215,4 @@ Records:
 * ``mutants_m2.rst``: the macro-enable check and the mutants caught with it.
 * ``route_r6.rst``: every level rebuilt after the review of the first pass; the bank signed off, the front end's reset budget, the top's leaf drivers and balance, and the post-route ECO on a database read from disk.
 * ``eco_e1.rst``: revision B's RTL patch, its synthesis, models and function checks on both revisions.
+* ``eco_e2.rst``: the functional patch of revision B on the routed bank database, and why its route did not come clean.

@@ -133,9 +133,7 @@ bank). Why the router marks a database that it wrote clean is not found yet.
 =====
 
 The top was built from its tree against the partitions' routed views of this
-run. Its detailed route had not finished when the session's runs stopped, so
-the top has no final database of run R6, and every figure of the top in the
-README and in signoff/pending is still run R5's.
+run.
 
 Clock tree. The leaf drivers moved to the middle of their registers (184,
 two leaves cut in two), and the placement estimate of the worst clock pin
@@ -172,18 +170,60 @@ buffers on 193 nets after the tree and 164 on 103 nets after global route.
 After global route: setup +30.7 ps at SS, hold +17.1 ps at SS and +7.6 ps at
 FF in func mode, no overflow. Detailed routing started from 2,709
 violations, had 442 after its second round (about 33 minutes at four
-threads, against 361 in run R5) and was in its third round when the runs
-stopped. The extra hold and slew buffers in the strip are the likely cause
-of the slower route.
+threads, against 361 in run R5), 15 after its fourth, one or two through
+its 27th and none after it, in about 100 minutes. The extra hold and slew buffers in the strip are
+the likely cause of the slower route.
+
+After routing, the flow's extraction read setup +59.3 ps at SS and hold
+-1.1 ps at FF on one endpoint. The ECO stage put in 91 hold buffers (every
+endpoint under its 4 ps margin) and started its route of the changed nets;
+it was stopped by hand for time, and the routed database went on unrepaired,
+as the front end's did. The sign-off command on that top:
+
+=============================  =====================  =====================
+Figure (sign-off command)      Run R5                 Run R6
+=============================  =====================  =====================
+setup, func SS                 +45.8 ps               +59.3 ps
+hold, func                     met                    -1.1 ps at FF, one endpoint
+hold, shift                    -16.6 ps at SS         -1.1 ps at FF, same endpoint
+worst slew                     330.3 ps (limit 320)   within the limit
+clock pin slew, TT             89.7 ps, 15 pins > 60  17.3 ps (flow report)
+IR drop (the command)          5.33% / 5.68%          5.34% / 5.68% (tool item)
+=============================  =====================  =====================
+
+The electrical, clocks, DRC (173 of 864 windows), LVS, equivalence,
+gate-level simulation, power (154.0 mW for the block at TT, an estimate) and
+outline goal checks pass, so the electrical and clocks rows of
+signoff/pending are removed. The top stays open on slack, on the IR tool
+item and on levels, which follows the front end's own run.
+
+Own checks on the final netlists of run R6:
+
+- Flat timing: the skew between the partitions' boundary registers is
+  5.2 ps at SS (33.6 ps in run R5), and the top's share of the reset paths
+  95 to 261 ps against 444. Setup misses by 0.4 ps at func SS on the front
+  end's clock-gate enable path, and hold by 4.1 ps at FF from the top's
+  bank_rst_n[0] register into u_bank1/e4_valid. In shift mode the script
+  finds no clk arrival at 3,962 registers and fails on it; run R5's shift
+  runs failed the same way, which was not listed then.
+- Scan flush: SCAN PASS, 21,209 flops on the chains.
+- Targets: TARGETS PASS; SLVT 0.0% in the bank, 4.0% in the front end, 6.3%
+  at the top, 1.3% in all.
+- The top's IR share (make top-ir): 0.782% on VDD and 0.781% on VSS, with
+  the partition powers of run R5 (35.07 and 10.646 mW; run R6 reads 35.10
+  and 10.69 mW).
+- Four-state run: FOUR_STATE PASS, 780 cycles.
 
 6 Not run or open
 =================
 
-- The top's detailed route, ECO, final database and sign-off; flat timing,
-  the scan flush, targets and the top's IR share on run R6's netlists. These
-  figures stay run R5's.
-- The front end's setup miss of 5.0 ps (signoff/pending).
-- The post-route ECO's route of changed nets alone, which did not come clean
-  on any database read from disk.
+- The front end's setup miss of 5.0 ps and the top's hold miss of 1.1 ps,
+  both left unrepaired because the post-route ECO's route does not come
+  clean on a database read from disk.
+- The cause of those router markers.
 - The top's balance of its own registers against the partitions, which must
   hold the fast corner too without 1,756 hold buffers.
+- The flat timing script's shift mode.
+- make signoff from a clean checkout in one go: every stage ran through make,
+  but the front end's and the top's ECO stages were stopped by hand and their
+  routed databases copied.

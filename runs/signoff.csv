@@ -47,7 +47,7 @@ msix_top,bench_mixed_request_share,0.028
 msix_top,bench_single_bank_messages_per_cycle,1
 msix_top,bench_workload_end_ns,4534.4
 msix_top,bench_workload_start_ns,2310.4
-msix_top,cell_area_um2,1160.54
+msix_top,cell_area_um2,1236.44
 msix_top,core_area_um2,82083.2
 msix_top,die_area_um2,83299.8
 msix_top,excepted_endpoints,264
@@ -57,6 +57,6 @@ msix_top,max_delays_ns,1.111
 msix_top,period_ns,1.111
 msix_top,power_mw,154.002
 msix_top,setup_slack_ns,0.045827
-msix_top,synth_cells,4892
+msix_top,synth_cells,4687
 msix_top,timed_endpoints,6062
-msix_top,wire_length_um,154038
+msix_top,wire_length_um,148591

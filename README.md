@@ -13,7 +13,7 @@ It is built in ASAP7 as four bank partitions (`msix_bank`, eight SRAMs each),
 an event front end (`msix_frontend`, one two-port SRAM) and an L-shaped top
 (`msix_top`).
 
-![Routed top level, run R5](runs/images/msix_top_routed.png)
+![Routed top level, run R6](runs/images/msix_top_routed.png)
 
 ## Status
 
@@ -31,22 +31,27 @@ whole is not signed off:
 - The front end passes every check of the sign-off command but setup: it
   misses by 5.0 ps at the slow corner on one clock-gate enable (run R6). The
   reset path that missed in run R5 now meets with its 40% budget.
-- The top of run R6 had not finished detailed routing when the session's
-  runs stopped. Its figures below are still run R5's: setup met at every
-  corner, one shift hold path at -16.6 ps, one slew 10 ps over its limit and
-  clock slew at TT over 60 ps on 15 of 972 pins. The flow changes for each
-  of those are in the run R6 build (runs/route_r6.rst).
+- The top (run R6) meets setup at every corner and misses hold by 1.1 ps at
+  FF on one endpoint. Its slew and clock-slew misses of run R5 are gone
+  (clock pin slew 17.3 ps at TT, against 89.7 ps). The post-route repair
+  that would mend the hold miss, and the front end's setup miss, does not yet
+  route its changes cleanly on a database read from disk (runs/route_r6.rst).
 - The sign-off command's IR-drop analysis of the top cannot serve a
   hierarchy: it draws each partition's whole power from one node of its
   supply pin, and reads 5.3% there. That item stays open as a tool item. The
   project's own check, `make top-ir`, stands in for it: it solves the top's
-  share as the specification splits it, 0.78% against 1.5% (run R5).
-- Flat timing across the hierarchy (run R5) met setup and hold and missed
-  its 30 ps skew budget between partitions by 3.6 ps; run R6's tree puts the
-  partitions within 7.5 ps of each other at SS in its placement estimate.
+  share as the specification splits it, 0.78% against 1.5% (run R6).
+- Flat timing across the hierarchy (run R6) meets its 30 ps skew budget
+  between partitions (5.2 ps at SS) and the reset budget; it misses setup by
+  0.4 ps on the front end's path above and hold by 4.1 ps at FF on one reset
+  path into a bank, and its shift-mode runs fail to find clock arrivals.
+- The scan flush, the targets, the top's IR share and the four-state run
+  pass on run R6's final databases.
 - Revision B (the ECO of requirements section 7) is specified, modelled and
   tested in RTL on both revisions (runs/eco_e1.rst). Its script on the routed
-  bank database is not finished.
+  bank database makes the functional patch (213 cells added, 203 removed,
+  none moved), but the route of the changed nets does not come clean yet
+  (runs/eco_e2.rst).
 
 Every open item stands in `signoff/pending` with its figure.
 
@@ -57,10 +62,10 @@ Figures that rest on the SRAMs' typical-only Liberty are estimates.
 
 | Target | Goal | Result | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.111 ns | bank +1.8 ps, signed off; front end -5.0 ps on one clock-gate enable (R6); top met at every corner (R5) | R6, 25f781d; R5, 0090694 |
-| Hold in both modes | met at FF | bank +3.9 ps, signed off; front end +4.9 ps (R6); top met in func mode, -16.6 ps on one shift path at SS (R5) | R6, 25f781d; R5, 0090694 |
-| Flat timing across the hierarchy, final netlists | setup and hold met; 30 ps of skew between partitions | setup +23.3 ps at func SS, hold +4.5 ps at FF; skew between the partitions' boundary registers 33.6 ps at SS | R5, 0090694 (`make flat-timing FLAT_STAGE=6_final`) |
-| Scan chains | at most about 1,200 flops, within one partition and domain | 24 chains, 21,232 flops, all shift on the final netlists | R5, 0090694 (`make scan SCAN_STAGE=6_final`) |
+| Core clock at SS, 0.63 V, 100 C | 1.111 ns | bank +1.8 ps, signed off; front end -5.0 ps on one clock-gate enable; top +59.3 ps (sign-off command) | R6, 25f781d |
+| Hold in both modes | met at FF | bank +3.9 ps, signed off; front end +4.9 ps; top -1.1 ps at FF on one endpoint, func and shift (sign-off command); the top's tree took 1,756 hold buffers | R6, 25f781d |
+| Flat timing across the hierarchy, final netlists | setup and hold met; 30 ps of skew between partitions | skew between the partitions' boundary registers 5.2 ps at SS; setup -0.4 ps at func SS, hold -4.1 ps at FF; shift runs fail to find clock arrivals | R6, 25f781d (`make flat-timing FLAT_STAGE=6_final`) |
+| Scan chains | at most about 1,200 flops, within one partition and domain | 24 chains, 21,209 flops, all shift on the final netlists | R6, 25f781d (`make scan SCAN_STAGE=6_final`) |
 | Throughput | 1.0 message per cycle | 1.000 (`+test=workload`) | B1, 1789f51 |
 | Uncontended latency | <= 13 cycles | 10 (`+test=latency`) | B1, 1789f51 |
 | One message per cycle into one bank at depths 8 and 20 | 1.0 | 1.000 at both depths | B1, 1789f51 |
@@ -68,15 +73,15 @@ Figures that rest on the SRAMs' typical-only Liberty are estimates.
 | Coverage (bar 90%) | lines and branches, in CI | bank and front end 100%; top 99.65% lines, 99.00% branches | CI, f1c67b2 |
 | Uncertainty | 33 ps setup, 8 ps hold | in the constraints of every level and mode | early sign-off in CI |
 | Port budgets | events 600 ps, transaction layer 450 ps, ring 4 ns | in the top's constraints | early sign-off in CI |
-| SLVT share | <= 35% of cells | bank 0.1%, front end 3.4%, top 4.3%, whole block 1.0% (final databases) | R5, 0090694 (`make targets`) |
+| SLVT share | <= 35% of cells | bank 0.0%, front end 4.0%, top 6.3%, whole block 1.3% (final databases) | R6, 25f781d (`make targets`) |
 | Partition utilization at RTL freeze | 54% | bank 53.3%, front end 52.9% (cells after the scan swap, taps and macros over the core rows) | R6, 25f781d |
-| Outline (die area goal) | bank 12,711 um2, front end 4,661 um2, top 83,300 um2 | bank 12,710.9, front end 4,660.7 um2 (sign-off command, R6); top 83,299.8 um2 (R5) | R6, 25f781d; R5, 0090694 |
-| Channels between partitions | <= 10 um | 4.896, 9.648 and 4.896 um after the partitions moved onto the top's grids; the strip (20.0 um) holds top logic | R5, 0090694 (`make targets`) |
-| Static IR drop | 1.5% per partition, 1.5% top | bank 0.381%, front end 1.235% at their M6 crossings (sign-off command, R6); top 0.782% by `make top-ir` (the command reads 5.33% at one node of a bank's pin, a tool item, R5); estimates on the SRAMs' given powers | R6, 25f781d; R5, 0090694 |
-| Routing layers | partitions M1-M5, top M1-M7 | every level routed within them, no router violation | R4, R5 |
+| Outline (die area goal) | bank 12,711 um2, front end 4,661 um2, top 83,300 um2 | bank 12,710.9, front end 4,660.7, top 83,299.8 um2; every goal passes (sign-off command) | R6, 25f781d |
+| Channels between partitions | <= 10 um | 4.896, 9.648 and 4.896 um; the strip (20.3 um) holds top logic | R6, 25f781d (`make targets`) |
+| Static IR drop | 1.5% per partition, 1.5% top | bank 0.381%, front end 1.235% at their M6 crossings (sign-off command); top 0.782% by `make top-ir` (the command reads 5.34% at one node of a bank's pin, a tool item); estimates on the SRAMs' given powers | R6, 25f781d |
+| Routing layers | partitions M1-M5, top M1-M7 | every level routed within them, no router violation | R6 |
 | Size (estimate) | about 110,000 cells, 33 SRAMs | 68,810 cells synthesized, 33 SRAMs; bank 13,004 at depth 20, front end 12,107, top 4,687 | R6, 25f781d |
-| Power, sustained workload | reported | bank 35.10 mW, front end 10.69 mW at TT (R6); 154.0 mW for the block (the top's run, R5) (estimates on the SRAMs' given powers) | R6, 25f781d; R5, 0090694 |
-| DRC and LVS | clean | bank and front end clean in the sign-off command (R6); top clean (R5; its deck on sampled windows, 173 of 864) | R6, 25f781d; R5, 0090694 |
+| Power, sustained workload | reported | bank 35.10 mW, front end 10.69 mW at TT; 154.0 mW for the block (the top's run) (estimates on the SRAMs' given powers) | R6, 25f781d |
+| DRC and LVS | clean | every level clean in the sign-off command (its deck on sampled windows at the top) | R6, 25f781d |
 | ECO revision | one message when a replay and an event meet | specified; one message at distances 1 and 2 in every bank in the testbench; models checked; bank of revision B 13,017 cells, 4,136 flops; the script on the routed database is not finished | E1, 076b21e |
 
 The design comes out at 63% of the cell estimate with the queue depth at 20,
