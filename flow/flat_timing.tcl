@@ -76,6 +76,14 @@ foreach inst $partitions {
 regexp {^(\d+)_} $stage -> stage_number
 set ::clock_tree_built [expr {$stage_number >= 6}]
 read_sdc $constraints/$mode.sdc
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so with
+# scan_en held at 1 the shift mode found no clk arrival at 3,962 gated
+# registers (runs R5 and R6). scan_en is left free here, as in the flow's
+# shift sessions: the gated registers are then clocked, and the functional
+# paths are timed in this mode as well.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 
 # The top's constraints leave the SRAM derate to the partitions, whose
 # constraints are not read here.
