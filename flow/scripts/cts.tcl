@@ -341,6 +341,12 @@ global_connect
 # Fixed, the target cannot run away: raised to each round's latest leaf, a
 # buffer that overshot set the next round's target, and 525 buffers went in
 # over eight rounds.
+# The level's clock_leaf_balance names the target: 'latest' (or 1), the
+# latest leaf, or 'mean', the mean arrival over every register's clock pin,
+# from which the port budgets count. With the latest as target, the front
+# end's registers stood about 110 ps after the clock gates that their
+# outputs enable (run R6); without a balance, registers 55 ps before the
+# mean missed their input ports' budgets.
 proc register_leaves {clock} {
   set leaves [dict create]
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -390,7 +396,26 @@ proc leaf_delay_loads {net pins} {
   return $pins
 }
 
-if {$clock_leaf_balance} {
+proc leaf_target {leaves mode} {
+  set latest {}
+  set total  0.0
+  set count  0
+  dict for {net pins} $leaves {
+    set mean [mean_arrival $pins arrival_max_rise]
+    if {$latest eq "" || $mean > $latest} {
+      set latest $mean
+    }
+    set total [expr {$total + $mean * [llength $pins]}]
+    incr count [llength $pins]
+  }
+  switch -- $mode {
+    1 - latest { return $latest }
+    mean       { return [expr {$count > 0 ? $total / $count : $latest}] }
+    default    { error "clock_leaf_balance: unknown target $mode" }
+  }
+}
+
+if {$clock_leaf_balance ne "0"} {
   foreach clock [all_clocks] {
     set inserted 0
     set target   {}
@@ -408,7 +433,7 @@ if {$clock_leaf_balance} {
         }
       }
       if {$target eq ""} {
-        set target $latest
+        set target [leaf_target $clock_leaves $clock_leaf_balance]
       }
       set added {}
       dict for {net value} $before {

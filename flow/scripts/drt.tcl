@@ -3,6 +3,9 @@
 # ============================================================================
 
 source flow/scripts/load.tcl
+if {$route_thread_count > 0} {
+  set_thread_count $route_thread_count
+}
 
 read_db $build/6_2_grt.odb
 

@@ -7,6 +7,8 @@
 # ----------------------------------------------------------------------------
 # Every stage runs on a fixed thread count, so that placement repeats.
 set thread_count      4
+# Detailed routing may run on a fixed count of its own (0: the level's).
+set route_thread_count 0
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -90,8 +92,9 @@ set sram_clock_buffer BUFx4_ASAP7_75t_L
 set sram_clock_stages 2
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_tree_args   {}
-# A level with clock gates can balance its leaves after the tree, and a top
-# balances its partitions against its registers (see the tree stage). The
+# A level with clock gates can balance its leaves after the tree, to the
+# latest leaf (1 or latest) or to the registers' mean arrival (mean), and a
+# top balances its partitions against its registers (see the tree stage). The
 # balance's delay cell is a lightly loaded SLVT BUFx16f, whose delay scales
 # least with the corner.
 set clock_leaf_balance 0
@@ -138,10 +141,13 @@ set antenna_rounds    3
 set eco_repair        1
 set route_rounds      64
 # Rounds of the post-route repair's route of its changed nets alone. The
-# router held 422 markers on the top and 1,352 on the front end after its
-# first round on a routed database read from disk (run R6), so the rounds
-# are few before the marked nets and then the whole block are routed again.
+# router reads markers on any routed database read back from disk, which
+# its rounds cannot clear on nets without a guide (run R6), so the rounds
+# are few and the route is judged by the markers that are new.
 set eco_route_rounds  2
+# Nets whose wires come within this distance (um) of a cell that the ECO
+# added, resized or moved, on M1, V1 or M2, are routed again with it.
+set eco_neighbour_margin 0.1
 # The filler keeps the implant of its neighbours, so every Vt has its own.
 set fill_cells        {}
 foreach vt $vt_tags {

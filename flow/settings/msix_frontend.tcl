@@ -61,11 +61,16 @@ set scan_domains      {{clk {0 1 2 3}}}
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# The tree builder left the flops' leaves 40 ps apart at SS, and run R5's
-# routed front end missed setup by 20.3 ps from the reset port into event
-# flops whose clock came 42 ps before the mean that the port budget counts
-# from. The leaf balance brings every leaf to the latest.
-set clock_leaf_balance 1
+# Early leaves are raised to the registers' mean clock arrival, not to the
+# latest leaf. In run R5 every leaf was brought to the latest (446 delay
+# buffers), and in run R6 that left the registers that launch clock-gate
+# enables about 110 ps after the gates' own clock pins: setup missed by
+# 5.0 ps at func SS from g_engine[10].u_buffer.grant_pointer[1], behind a
+# leaf delay buffer, into u_dispatch.u_state.u_bypass_gate.u_icg/ENA. With no
+# balance (a trial from the tree to global route), capture flops 55 ps before
+# the mean, from which the input ports' budgets count, held setup to +5.3 ps
+# after repair at global route (evt_function[101] into g_engine[9]).
+set clock_leaf_balance mean
 
 # ----------------------------------------------------------------------------
 # Post-route repair
@@ -82,9 +87,19 @@ set eco_repair        1
 # port's net, which is dont_touch; the front end's setup repair runs without
 # it.
 set setup_repair_args {-skip_gate_cloning}
-# The reset port's paths into the event-ready flops missed setup by up to
-# 23 ps after global route in run R5, beyond what repair could mend, while
-# the flops' outputs had room: they take a useful skew instead.
+# Setup repair keeps 20 ps in hand, not the common 10: in run R6 the worst
+# setup slack at func SS was +6.7 ps after repair at global route and
+# -5.0 ps at sign-off after routing.
+set setup_margin      20
+# Design repair at global route keeps a fifth of the slew limit in hand: in
+# run R7 nine pins read up to 346 ps against 320 after routing, behind
+# gates of one drive step (INVx1, NAND2x1, OAI21x1).
+set route_slew_margin 20
+# A register or clock gate that misses setup after global route, with room
+# on its outputs and its input's hold, takes a delay buffer on its clock pin
+# (a useful skew). It came in for the reset port's paths of run R5; in run R6
+# it delayed 102 clock pins, clock gates among them, whose enables come from
+# registers clocked after them.
 set late_register_delay 1
 
 # ----------------------------------------------------------------------------
@@ -95,4 +110,7 @@ set late_register_delay 1
 # from the ninth round on, with rounds of up to an hour. A violation left at
 # the end is reported by the sign-off's routing check.
 set thread_count      8
+# Detailed routing took 100 minutes at eight threads (run R6) and runs at
+# twelve, also a fixed count.
+set route_thread_count 12
 set route_rounds      30

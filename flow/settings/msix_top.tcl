@@ -84,6 +84,13 @@ set route_slew_margin 50
 # scan_in[17]'s net across the strip read 330 ps against 320 (run R5).
 set scan_in_hold_margin 40
 
+# Hold repair at the clock tree and at global route keeps 14 ps in hand, not
+# the common 8. In run R6 the worst hold at FF was +7.5 ps after repair at
+# global route and -1.1 ps at sign-off after routing (a shift hop from
+# u_error_counters into u_completion), and flat timing read the top's reset
+# path into u_bank1 4.1 ps worse than the top's own run did.
+set hold_margin       14
+
 # The post-route repair runs only on a true miss and routes only the nets
 # that it changes, so the level keeps the common hold margin. A whole second
 # route of the top moved its worst hold by 3.8 ps in a trial (run R5).
@@ -117,3 +124,10 @@ set clock_max_wire_um  50
 # A leaf driver goes to the middle of its registers, and a leaf wider than
 # 24 um is cut in two (completion unit, 90 ps of clock slew at TT in run R5).
 set clock_leaf_span_um 24
+
+# ----------------------------------------------------------------------------
+# Run length
+# ----------------------------------------------------------------------------
+# Detailed routing took 100 minutes at four threads (run R6) and runs at
+# twelve, a fixed count, so that runs repeat.
+set route_thread_count 12
