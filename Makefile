@@ -42,7 +42,7 @@ test-model:
 	python3 -m pytest -q tests/model
 
 test-own:
-	$(MAKE) -C tests queue_depth four_state four_state_forced_x BUILD_DIR=$(abspath $(BUILD_DIR))/tests
+	$(MAKE) -C tests queue_depth four_state four_state_forced_x eco_markers BUILD_DIR=$(abspath $(BUILD_DIR))/tests
 
 model:
 	$(MAKE) -C model model seeded BUILD=$(abspath $(BUILD_DIR))/model

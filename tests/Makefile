@@ -8,9 +8,9 @@ ROOT := $(abspath ..)
 BUILD_DIR ?= $(ROOT)/build/tests
 export BUILD_DIR
 
-.PHONY: all bench queue_depth four_state four_state_forced_x
+.PHONY: all bench queue_depth four_state four_state_forced_x eco_markers
 
-all: bench queue_depth four_state four_state_forced_x
+all: bench queue_depth four_state four_state_forced_x eco_markers
 
 # ----------------------------------------------------------------------------
 # Testbench runs, as the sign-off bench check makes them
@@ -32,3 +32,9 @@ four_state:
 
 four_state_forced_x:
 	$(ROOT)/tests/four_state/run.sh --forced-x
+
+# ----------------------------------------------------------------------------
+# The post-route ECO's comparison of router markers, on written cases
+# ----------------------------------------------------------------------------
+eco_markers:
+	$(ROOT)/tests/cases/eco_markers/run.sh

@@ -118,30 +118,22 @@ set touched [eco_touched_nets $nets_before [concat $added $resized $moved]]
 global_route -end_incremental -congestion_report_file $reports/6_4_congestion.rpt
 eco_destroy_wires $touched
 
-# A pin with no access point (DRT-1231) can stop the router on a net that
-# the change did not touch, and the route of the changed nets alone may not
-# come clean. The block is then routed again whole from its guides.
-# Markers that the router keeps are first cleared by routing their nets again.
-set routed [expr {![catch {eco_detailed_route $reports 6_4 $eco_route_rounds} message]}]
-if {!$routed} {
-  set marked [eco_marker_nets $reports/6_4_drc.rpt]
-  puts "ECO: detailed route of the changed nets left markers ($message); [llength $marked] nets marked are routed again"
-  if {[llength $marked] > 0} {
-    eco_destroy_wires $marked
-    set touched [lsort -unique [concat $touched $marked]]
-    set routed [expr {![catch {eco_detailed_route $reports 6_4 $eco_route_rounds} message]}]
-  }
+# Only the changed nets are routed, and the result is judged by the
+# router's markers that the routed database did not have. On a new marker
+# the repair is dropped whole and the routed database goes on as it was, so
+# that sign-off sees the miss.
+# The router can also stop on a pin that it finds no access point for
+# (DRT-1231, run R7's front end, on a net that the change did not touch);
+# the repair is then dropped in the same way.
+if {[catch {eco_route_changed $reports 6_4 $touched [concat $added $resized $moved] \
+              $build/6_3_drt.odb $build/6_4_eco_routed.odb $eco_route_rounds} new_markers]} {
+  copy_routed "the route of the changed nets stopped ($new_markers); the repair is dropped"
 }
-if {!$routed} {
-  puts "ECO: detailed route of the changed nets failed ($message); every net is routed again"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  set touched [lmap net [$block getNets] {$net getName}]
-  eco_detailed_route $reports 6_4 $route_rounds
+set touched $::eco_rerouted
+if {[llength $new_markers] > 0} {
+  eco_report_changes $reports/6_4_eco_changes.rpt "ECO (dropped)" $cells_before $touched
+  copy_routed "the route of the changed nets left [llength $new_markers] new markers\
+ ($reports/6_4_new_markers.rpt); the repair is dropped"
 }
-
 eco_report_changes $reports/6_4_eco_changes.rpt ECO $cells_before $touched
 write_db $build/6_4_eco.odb

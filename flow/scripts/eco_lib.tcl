@@ -59,8 +59,10 @@ proc eco_cell_changes {before} {
 # The design repair sees no parasitics from a SPEF and falls back to wire-load
 # models (EST-0027), so it passed over a slew miss of 330 ps on the top
 # (run R5). Every net with a pin within 10% of the limit instead gets the
-# next stronger buffer of its driver's family, up to three steps; a net with
-# another kind of driver is reported.
+# next stronger buffer of its driver's family, and a gate the next stronger
+# cell of its function and Vt, up to three steps. Where a gate has no
+# stronger step, a BUFx4 of its Vt drives its loads; a register's net is
+# reported.
 set eco_buffer_steps {BUFx2 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f}
 
 # A partition's or a macro's pin has no slew limit of its own, so only the
@@ -74,6 +76,45 @@ proc eco_net_slew {net} {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
   return $worst
+}
+
+# The next stronger cell of a gate's function and Vt, by the drive in its
+# name (xp33, xp5, x1, x1p5, x2 ...), among the cells that the flow may use
+proc eco_drive_value {drive} {
+  set drive [string trimright $drive f]
+  if {[string index $drive 0] eq "p"} {
+    set drive "0$drive"
+  }
+  return [string map {p .} $drive]
+}
+
+proc eco_stronger_cell {master} {
+  global dont_use_cells
+  if {![regexp {^(.+?)x(p?[0-9]+(?:p[0-9]+)?f?)_(ASAP7_75t_[A-Z]+)$} $master -> function drive suffix]} {
+    return {}
+  }
+  set own  [eco_drive_value $drive]
+  set best {}
+  foreach cell [get_lib_cells -quiet */${function}x*_$suffix] {
+    set name [get_name $cell]
+    if {![regexp "^[string map {. \\.} $function]x(p?\[0-9\]+(?:p\[0-9\]+)?f?)_$suffix\$" $name -> other]} {
+      continue
+    }
+    set skip 0
+    foreach pattern $dont_use_cells {
+      if {[string match $pattern $name]} {
+        set skip 1
+      }
+    }
+    set value [eco_drive_value $other]
+    if {$skip || $value <= $own} {
+      continue
+    }
+    if {$best eq "" || $value < [lindex $best 0]} {
+      set best [list $value $name]
+    }
+  }
+  return [lindex $best 1]
 }
 
 proc eco_mend_slew {limit} {
@@ -98,12 +139,31 @@ proc eco_mend_slew {limit} {
       }
       set inst   [get_cells -of_objects $driver]
       set master [get_property $inst ref_name]
-      if {![regexp {^(BUFx[0-9]+f?)(_.*)$} $master -> size suffix] || [lsearch -exact $eco_buffer_steps $size] < 0 ||
-          $size eq [lindex $eco_buffer_steps end]} {
+      if {[regexp {^(BUFx[0-9]+f?)(_.*)$} $master -> size suffix] && [lsearch -exact $eco_buffer_steps $size] >= 0} {
+        set stronger {}
+        if {$size ne [lindex $eco_buffer_steps end]} {
+          set stronger [lindex $eco_buffer_steps [expr {[lsearch -exact $eco_buffer_steps $size] + 1}]]$suffix
+        }
+      } elseif {![regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]} {
+        set stronger [eco_stronger_cell $master]
+      } else {
+        set stronger {}
+      }
+      if {$stronger eq "" && [regexp {_(ASAP7_75t_[A-Z]+)$} $master -> suffix] && $round == 0} {
+        # No stronger step: a buffer drives the loads instead
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        set name  [get_full_name $net]
+        insert_buffer -buffer_cell BUFx4_$suffix -load_pins $loads \
+          -buffer_name ecoslew_ -net_name ecoslew_net_
+        puts [format "ECO: %s at %.1f ps of slew behind %s, which has no stronger step: a BUFx4 drives its %d loads" \
+          $name $slew $master [llength $loads]]
+        incr mended
+        continue
+      }
+      if {$stronger eq ""} {
         puts [format "ECO: %s reads %.1f ps of slew behind %s, which has no stronger step" [get_full_name $net] $slew $master]
         continue
       }
-      set stronger [lindex $eco_buffer_steps [expr {[lsearch -exact $eco_buffer_steps $size] + 1}]]$suffix
       replace_cell $inst $stronger
       puts [format "ECO: %s at %.1f ps of slew, %s from %s to %s" [get_full_name $net] $slew \
         [get_full_name $inst] $master $stronger]
@@ -204,20 +264,14 @@ proc eco_destroy_wires {net_names} {
   }
 }
 
-# Detailed route of the open nets, then antennas. Nets with wires are kept.
-# The router takes the whole block in its first round, however small the
-# change, and on the top of run R5 it then held about 420 spacing markers on
-# M1 and M2 through its later rounds. A route that is not clean after
-# rounds rounds is given up, so that the caller can route the block again.
+# Detailed route of the open nets, then antennas. The router's marker count
+# is reported, not judged: see eco_route_changed.
 proc eco_detailed_route {reports label rounds} {
   global min_layer max_layer min_clock_layer antenna_rounds
   set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
   set route_args [list -droute_end_iter $rounds -output_drc $reports/${label}_drc.rpt -verbose 1]
   detailed_route {*}$route_args
-  set markers [drt::detailed_route_num_drvs]
-  if {$markers > 0} {
-    error "$markers router markers after $rounds rounds"
-  }
+  puts "ECO: router's own count after $rounds rounds: [drt::detailed_route_num_drvs] markers"
   set round 0
   while {[check_antennas] > 0 && $round < $antenna_rounds} {
     repair_antennas
@@ -230,19 +284,63 @@ proc eco_detailed_route {reports label rounds} {
   }
 }
 
-# Nets named in the router's marker report
-proc eco_marker_nets {report} {
-  if {![file exists $report]} {
-    return {}
-  }
-  set channel [open $report]
-  set text    [read $channel]
+# The router's markers on a database as read from disk, by a session of its
+# own
+proc eco_check_markers {odb_file marker_file log_file} {
+  global level
+  exec env LEVEL=$level BUILD_DIR=$::env(BUILD_DIR) FLOW_VIEWS=$::env(FLOW_VIEWS) \
+    MARKER_DB=$odb_file MARKER_FILE=$marker_file \
+    openroad -exit -no_init flow/scripts/drc_markers.tcl > $log_file 2>@1
+}
+
+# Route of the changed nets, and of the nets whose wires cross a changed
+# cell on M1, V1 or M2 within eco_neighbour_margin (their wires would stand
+# on its pins or bar their access). Every other net gives up its guides, so
+# that the router keeps its wires as they are; the result is written and
+# read back, and its markers are compared with those of the routed database
+# that the ECO started from. Returns the markers that are new, and leaves
+# the rerouted nets in ::eco_rerouted.
+proc eco_route_changed {reports label touched cells base_odb work_odb rounds} {
+  global build eco_neighbour_margin
+  set cell_file $reports/${label}_changed_cells.txt
+  set channel [open $cell_file w]
+  puts $channel [join $cells \n]
   close $channel
-  set names [dict create]
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    dict set names [string map {\\ {}} $name] 1
+  write_db $work_odb
+  exec openroad -python -exit flow/scripts/eco_neighbours.py $work_odb $cell_file \
+    $reports/${label}_neighbour_nets.txt $eco_neighbour_margin > $reports/${label}_neighbours.log 2>@1
+  set channel [open $reports/${label}_neighbour_nets.txt]
+  set neighbours [split [string trim [read $channel]] \n]
+  close $channel
+  eco_destroy_wires $neighbours
+  set ::eco_rerouted [lsort -unique [concat $touched $neighbours]]
+  puts "ECO: [llength $touched] changed nets and [llength $neighbours] nets across changed cells are routed again"
+  set keep [dict create]
+  foreach name $::eco_rerouted {
+    dict set keep $name 1
   }
-  return [dict keys $names]
+  set guided 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[dict exists $keep [$net getName]]} {
+      incr guided
+    } else {
+      $net clearGuides
+    }
+  }
+  puts "ECO: $guided nets keep their guides; every other net keeps its wires"
+  eco_detailed_route $reports $label $rounds
+  write_db $work_odb
+  eco_check_markers $base_odb $reports/${label}_markers_base.rpt $reports/${label}_markers_base.log
+  eco_check_markers $work_odb $reports/${label}_markers.rpt $reports/${label}_markers.log
+  set new [eco_new_markers $reports/${label}_markers_base.rpt $reports/${label}_markers.rpt]
+  set channel [open $reports/${label}_new_markers.rpt w]
+  puts $channel "markers on the result that the starting database does not have: [llength $new]"
+  foreach marker $new {
+    puts $channel $marker
+  }
+  close $channel
+  puts "ECO: [llength $new] markers that the starting database does not have"
+  return $new
 }
 
 proc eco_report_changes {file label cells_before net_names} {
@@ -265,3 +363,54 @@ proc eco_report_changes {file label cells_before net_names} {
   puts [format "%s: %d cells added, %d resized, %d moved, %d nets rerouted" $label \
     [llength $added] [llength $resized] [llength $moved] [llength $net_names]]
 }
+
+# ----------------------------------------------------------------------------
+# Router markers
+# ----------------------------------------------------------------------------
+# The router's check reads markers on a routed database as it is read back
+# from disk (226 on run R6's routed bank, all of one net each: end-of-line
+# keep-out, corner spacing and notches on M2 and M3) that its own session
+# did not report, and its rounds cannot clear them on nets that have no
+# guide. The ECO judges its route by the markers that are not on the routed
+# database it started from.
+proc eco_read_markers {file} {
+  if {![file exists $file]} {
+    error "ECO: no marker report $file"
+  }
+  set channel [open $file]
+  set lines   [split [read $channel] \n]
+  close $channel
+  set markers [dict create]
+  set type    {}
+  set sources {}
+  foreach line $lines {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set sources {}
+    } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line \
+                 -> x1 y1 x2 y2 layer]} {
+      if {$type eq ""} {
+        error "ECO: marker without a type in $file: $line"
+      }
+      dict set markers [list $type $layer $x1 $y1 $x2 $y2] [string trim $sources]
+      set type {}
+    } elseif {[string trim $line] ne ""} {
+      error "ECO: unread line in $file: $line"
+    }
+  }
+  return $markers
+}
+
+# Markers of the ECO's result that the starting database does not have
+proc eco_new_markers {base_file after_file} {
+  set base  [eco_read_markers $base_file]
+  set after [eco_read_markers $after_file]
+  set new {}
+  dict for {key sources} $after {
+    if {![dict exists $base $key]} {
+      lappend new [concat $key $sources]
+    }
+  }
+  return $new
+}
+

@@ -63,22 +63,25 @@ write_db $eco_build/6_4_2_placed.odb
 # ----------------------------------------------------------------------------
 # Route of the changed nets
 # ----------------------------------------------------------------------------
-# A route that keeps markers is written aside for inspection, not as the
-# revision's database.
+# The changed nets and the nets across the new cells are routed (see
+# eco_route_changed). A route with new markers is written aside for
+# inspection, not as the revision's database.
 set rounds $eco_route_rounds
 if {[info exists ::env(ECO_ROUTE_ROUNDS)]} {
   set rounds $::env(ECO_ROUTE_ROUNDS)
 }
 set route_start [clock seconds]
-set routed [expr {![catch {eco_detailed_route $reports 6_4_eco $rounds} message]}]
-puts "ECO: detailed route took [expr {[clock seconds] - $route_start}] s"
+set new_markers [eco_route_changed $reports 6_4_eco $touched [concat $new_cells $moved_old] \
+                   $build/6_4_eco.odb $eco_build/6_4_eco_routed.odb $rounds]
+set touched $::eco_rerouted
+set routed [expr {[llength $new_markers] == 0}]
+puts "ECO: detailed route and marker check took [expr {[clock seconds] - $route_start}] s"
 eco_report_changes $reports/6_4_eco_changes.rpt ECO $cells_after_patch $touched
 if {$routed} {
-  write_db $eco_build/6_4_eco.odb
+  file rename -force $eco_build/6_4_eco_routed.odb $eco_build/6_4_eco.odb
   set result $eco_build/6_4_eco.odb
 } else {
-  puts "ECO: $message"
-  write_db $eco_build/6_4_eco_unclean.odb
+  file rename -force $eco_build/6_4_eco_routed.odb $eco_build/6_4_eco_unclean.odb
   set result $eco_build/6_4_eco_unclean.odb
 }
 
@@ -88,5 +91,5 @@ if {$routed} {
 exec openroad -python -exit flow/scripts/eco_patch.py compare \
   $build/6_4_eco.odb $result $reports/6_4_eco_frozen.rpt >@ stdout 2>@ stderr
 if {!$routed} {
-  error "ECO: the changed nets are not routed clean"
+  error "ECO: the route of the changed nets left [llength $new_markers] new markers"
 }
