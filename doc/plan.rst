@@ -697,8 +697,12 @@ pin or at the root of the registers' tree, until every side is within half a
 buffer of the latest. The flat timing script measures the skew left between
 the partitions' boundary registers against the 30 ps that section 11 sets
 aside. The front end and the top also balance their own leaves with the same
-delay buffers after the tree. Each partition builds its own tree, with its
-SRAM clock pins hung on the register tree's leaves.
+delay buffers after the tree: the top raises early leaves to its latest leaf,
+the front end to the mean arrival of its registers, from which its port
+budgets count. Raised to the latest, the front end's registers stood about
+110 ps after the clock gates whose enables they launch (run R6). Each
+partition builds its own tree, with its SRAM clock pins hung on the register
+tree's leaves.
 
 Clock gates and synchronizers are wrapper modules (clock_gate, sync_2ff)
 around kit cells. Every clock gate's test enable is scan_en.

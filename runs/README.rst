@@ -198,6 +198,28 @@ estimates.
      - 0 router violations
      - n/a
      - n/a
+   * - R7
+     - 07aa88d
+     - msix_frontend
+     - routed, SIGNOFF PASS
+     - +8.6 (sign-off command)
+     - 0
+     - +3.5 func FF (sign-off command)
+     - 0
+     - 0 (the command's DRC and LVS clean)
+     - 2,640.1
+     - n/a
+   * - R7
+     - 07aa88d
+     - msix_top
+     - routed, sign-off command: all but the IR tool item
+     - +43.7 (sign-off command)
+     - 0
+     - +5.8 func and shift FF (sign-off command)
+     - 0
+     - 0 (the command's DRC on 173 of 864 windows, LVS clean)
+     - 1,280.3 (own cells)
+     - n/a
 
 Records:
 
@@ -216,3 +238,4 @@ Records:
 * ``route_r6.rst``: every level rebuilt after the review of the first pass; the bank signed off, the front end's reset budget, the top's leaf drivers and balance, and the post-route ECO on a database read from disk.
 * ``eco_e1.rst``: revision B's RTL patch, its synthesis, models and function checks on both revisions.
 * ``eco_e2.rst``: the functional patch of revision B on the routed bank database, and why its route did not come clean.
+* ``route_r7.rst``: the front end and the top rebuilt from their trees after the review of run R6; the front end signed off, the top open only on the IR tool item, flat timing passing, and the post-route ECO's route judged by new router markers.

@@ -27,18 +27,18 @@ msix_frontend,bench_mixed_request_share,0.028
 msix_frontend,bench_single_bank_messages_per_cycle,1
 msix_frontend,bench_workload_end_ns,4534.4
 msix_frontend,bench_workload_start_ns,2310.4
-msix_frontend,cell_area_um2,2769.91
+msix_frontend,cell_area_um2,2640.12
 msix_frontend,core_area_um2,4607.41
 msix_frontend,die_area_um2,4660.72
 msix_frontend,excepted_endpoints,0
 msix_frontend,exceptions,2
-msix_frontend,hold_slack_ns,0.00486
+msix_frontend,hold_slack_ns,0.003513
 msix_frontend,period_ns,1.111
-msix_frontend,power_mw,10.6874
-msix_frontend,setup_slack_ns,-0.005004
+msix_frontend,power_mw,10.2884
+msix_frontend,setup_slack_ns,0.008617
 msix_frontend,synth_cells,12107
 msix_frontend,timed_endpoints,15696
-msix_frontend,wire_length_um,109500
+msix_frontend,wire_length_um,105960
 msix_top,bench_cycles,4822
 msix_top,bench_max_latency_cycles,10
 msix_top,bench_messages_per_cycle,1
@@ -47,16 +47,16 @@ msix_top,bench_mixed_request_share,0.028
 msix_top,bench_single_bank_messages_per_cycle,1
 msix_top,bench_workload_end_ns,4534.4
 msix_top,bench_workload_start_ns,2310.4
-msix_top,cell_area_um2,1236.44
+msix_top,cell_area_um2,1280.26
 msix_top,core_area_um2,82083.2
 msix_top,die_area_um2,83299.8
 msix_top,excepted_endpoints,264
 msix_top,exceptions,9
-msix_top,hold_slack_ns,-0.016645
+msix_top,hold_slack_ns,0.005771
 msix_top,max_delays_ns,1.111
 msix_top,period_ns,1.111
-msix_top,power_mw,154.002
-msix_top,setup_slack_ns,0.045827
+msix_top,power_mw,153.636
+msix_top,setup_slack_ns,0.043736
 msix_top,synth_cells,4687
-msix_top,timed_endpoints,6062
-msix_top,wire_length_um,148591
+msix_top,timed_endpoints,6034
+msix_top,wire_length_um,149361

@@ -13,7 +13,7 @@ It is built in ASAP7 as four bank partitions (`msix_bank`, eight SRAMs each),
 an event front end (`msix_frontend`, one two-port SRAM) and an L-shaped top
 (`msix_top`).
 
-![Routed top level, run R6](runs/images/msix_top_routed.png)
+![Routed top level, run R7](runs/images/msix_top_routed.png)
 
 ## Status
 
@@ -23,35 +23,39 @@ partition outlines are 72 x 176.54 um for the bank and 68 x 68.54 um for the
 front end, and the top is an L of 310.068 x 268.65 um with the notch corner at
 (79.11, 198.99). The netlist is not frozen yet.
 
-Run R6 rebuilt every level from synthesis after that review. The design as a
-whole is not signed off:
+Run R6 rebuilt every level from synthesis; run R7 rebuilt the front end and
+the top from their clock trees after the review of run R6 (design review,
+section 4). The design as a whole is not signed off:
 
 - The bank partition is signed off: SIGNOFF PASS, the outline goal included
   (run R6).
-- The front end passes every check of the sign-off command but setup: it
-  misses by 5.0 ps at the slow corner on one clock-gate enable (run R6). The
-  reset path that missed in run R5 now meets with its 40% budget.
-- The top (run R6) meets setup at every corner and misses hold by 1.1 ps at
-  FF on one endpoint. Its slew and clock-slew misses of run R5 are gone
-  (clock pin slew 17.3 ps at TT, against 89.7 ps). The post-route repair
-  that would mend the hold miss, and the front end's setup miss, does not yet
-  route its changes cleanly on a database read from disk (runs/route_r6.rst).
-- The sign-off command's IR-drop analysis of the top cannot serve a
-  hierarchy: it draws each partition's whole power from one node of its
-  supply pin, and reads 5.3% there. That item stays open as a tool item. The
-  project's own check, `make top-ir`, stands in for it: it solves the top's
-  share as the specification splits it, 0.78% against 1.5% (run R6).
-- Flat timing across the hierarchy (run R6) meets its 30 ps skew budget
-  between partitions (5.2 ps at SS) and the reset budget; it misses setup by
-  0.4 ps on the front end's path above and hold by 4.1 ps at FF on one reset
-  path into a bank, and its shift-mode runs fail to find clock arrivals.
+- The front end is signed off: SIGNOFF PASS, the outline goal included (run
+  R7). Its clock-gate enable miss of run R6 is gone with the leaf balance to
+  the registers' mean arrival.
+- The top passes every check of the sign-off command but the IR drop, which
+  is a tool item (run R7): setup +43.7 ps, hold +5.8 ps at FF, DRC (on 173 of
+  864 windows), LVS, equivalence and levels pass. The command's IR-drop
+  analysis of the top cannot serve a hierarchy: it draws each partition's
+  whole power from one node of its supply pin, and reads 5.3% there (tried
+  again with signoff 1.6d in run R7). The project's own check, `make top-ir`,
+  stands in for it: it solves the top's share as the specification splits
+  it, 0.78% against 1.5% (run R7).
+- Flat timing across the hierarchy passes on run R7's final netlists: skew
+  between partitions 15.5 ps at SS against 30, setup +5.5 ps, hold +4.1 ps.
 - The scan flush, the targets, the top's IR share and the four-state run
-  pass on run R6's final databases.
+  pass on run R7's final databases.
+- Run R7 was built stage by stage through make, not in one `make signoff`
+  from a clean checkout, and the top was built from its tree against the
+  front end's first route of the run (runs/route_r7.rst).
+- The post-route ECO stage judges its route by the router markers that the
+  starting database does not have and drops a repair that does not route
+  clean; its route of changed nets has not yet come clean on any trial, and
+  no repair of run R7 needed it.
 - Revision B (the ECO of requirements section 7) is specified, modelled and
   tested in RTL on both revisions (runs/eco_e1.rst). Its script on the routed
   bank database makes the functional patch (213 cells added, 203 removed,
-  none moved), but the route of the changed nets does not come clean yet
-  (runs/eco_e2.rst).
+  none moved), but the route of the changed nets does not come clean
+  (runs/eco_e2.rst, runs/route_r7.rst).
 
 Every open item stands in `signoff/pending` with its figure.
 
@@ -62,10 +66,10 @@ Figures that rest on the SRAMs' typical-only Liberty are estimates.
 
 | Target | Goal | Result | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.111 ns | bank +1.8 ps, signed off; front end -5.0 ps on one clock-gate enable; top +59.3 ps (sign-off command) | R6, 25f781d |
-| Hold in both modes | met at FF | bank +3.9 ps, signed off; front end +4.9 ps; top -1.1 ps at FF on one endpoint, func and shift (sign-off command); the top's tree took 1,756 hold buffers | R6, 25f781d |
-| Flat timing across the hierarchy, final netlists | setup and hold met; 30 ps of skew between partitions | skew between the partitions' boundary registers 5.2 ps at SS; setup -0.4 ps at func SS, hold -4.1 ps at FF; shift runs fail to find clock arrivals | R6, 25f781d (`make flat-timing FLAT_STAGE=6_final`) |
-| Scan chains | at most about 1,200 flops, within one partition and domain | 24 chains, 21,209 flops, all shift on the final netlists | R6, 25f781d (`make scan SCAN_STAGE=6_final`) |
+| Core clock at SS, 0.63 V, 100 C | 1.111 ns | bank +1.8 ps (R6); front end +8.6 ps (R7); top +43.7 ps (R7); every level signed off on slack (sign-off command) | R6, 25f781d; R7, 07aa88d |
+| Hold in both modes | met at FF | bank +3.9 ps (R6); front end +3.5 ps (R7); top +5.8 ps at FF (R7) (sign-off command); the top's tree took 2,331 hold buffers | R6, 25f781d; R7, 07aa88d |
+| Flat timing across the hierarchy, final netlists | setup and hold met; 30 ps of skew between partitions | FLAT TIMING PASS in func and shift at SS and FF: skew between the partitions' boundary registers 15.5 ps at SS, setup +5.5 ps, hold +4.1 ps at FF | R7, 07aa88d (`make flat-timing FLAT_STAGE=6_final`) |
+| Scan chains | at most about 1,200 flops, within one partition and domain | 24 chains, 21,209 flops, all shift on the final netlists (SCAN PASS) | R7, 07aa88d (`make scan SCAN_STAGE=6_final`) |
 | Throughput | 1.0 message per cycle | 1.000 (`+test=workload`) | B1, 1789f51 |
 | Uncontended latency | <= 13 cycles | 10 (`+test=latency`) | B1, 1789f51 |
 | One message per cycle into one bank at depths 8 and 20 | 1.0 | 1.000 at both depths | B1, 1789f51 |
@@ -73,15 +77,15 @@ Figures that rest on the SRAMs' typical-only Liberty are estimates.
 | Coverage (bar 90%) | lines and branches, in CI | bank and front end 100%; top 99.65% lines, 99.00% branches | CI, f1c67b2 |
 | Uncertainty | 33 ps setup, 8 ps hold | in the constraints of every level and mode | early sign-off in CI |
 | Port budgets | events 600 ps, transaction layer 450 ps, ring 4 ns | in the top's constraints | early sign-off in CI |
-| SLVT share | <= 35% of cells | bank 0.0%, front end 4.0%, top 6.3%, whole block 1.3% (final databases) | R6, 25f781d (`make targets`) |
+| SLVT share | <= 35% of cells | bank 0.0%, front end 2.1%, top 5.9%, whole block 1.0% (final databases) | R7, 07aa88d (`make targets`) |
 | Partition utilization at RTL freeze | 54% | bank 53.3%, front end 52.9% (cells after the scan swap, taps and macros over the core rows) | R6, 25f781d |
-| Outline (die area goal) | bank 12,711 um2, front end 4,661 um2, top 83,300 um2 | bank 12,710.9, front end 4,660.7, top 83,299.8 um2; every goal passes (sign-off command) | R6, 25f781d |
+| Outline (die area goal) | bank 12,711 um2, front end 4,661 um2, top 83,300 um2 | bank 12,710.9 (R6), front end 4,660.7 (R7), top 83,300 (R7) um2; every goal passes (sign-off command) | R6, 25f781d; R7, 07aa88d |
 | Channels between partitions | <= 10 um | 4.896, 9.648 and 4.896 um; the strip (20.3 um) holds top logic | R6, 25f781d (`make targets`) |
-| Static IR drop | 1.5% per partition, 1.5% top | bank 0.381%, front end 1.235% at their M6 crossings (sign-off command); top 0.782% by `make top-ir` (the command reads 5.34% at one node of a bank's pin, a tool item); estimates on the SRAMs' given powers | R6, 25f781d |
-| Routing layers | partitions M1-M5, top M1-M7 | every level routed within them, no router violation | R6 |
+| Static IR drop | 1.5% per partition, 1.5% top | bank 0.381% (R6), front end 1.235% (R7) at their M6 crossings (sign-off command); top 0.783% by `make top-ir` (the command reads 5.34% at one node of a bank's pin, a tool item); estimates on the SRAMs' given powers | R6, 25f781d; R7, 07aa88d |
+| Routing layers | partitions M1-M5, top M1-M7 | every level routed within them, no router violation | R6, R7 |
 | Size (estimate) | about 110,000 cells, 33 SRAMs | 68,810 cells synthesized, 33 SRAMs; bank 13,004 at depth 20, front end 12,107, top 4,687 | R6, 25f781d |
-| Power, sustained workload | reported | bank 35.10 mW, front end 10.69 mW at TT; 154.0 mW for the block (the top's run) (estimates on the SRAMs' given powers) | R6, 25f781d |
-| DRC and LVS | clean | every level clean in the sign-off command (its deck on sampled windows at the top) | R6, 25f781d |
+| Power, sustained workload | reported | bank 35.10 mW (R6), front end 10.29 mW (R7) at TT; 153.6 mW for the block (the top's run R7) (estimates on the SRAMs' given powers) | R6, 25f781d; R7, 07aa88d |
+| DRC and LVS | clean | every level clean in the sign-off command (its deck on 173 of 864 windows at the top) | R6, 25f781d; R7, 07aa88d |
 | ECO revision | one message when a replay and an event meet | specified; one message at distances 1 and 2 in every bank in the testbench; models checked; bank of revision B 13,017 cells, 4,136 flops; the script on the routed database is not finished | E1, 076b21e |
 
 The design comes out at 63% of the cell estimate with the queue depth at 20,
