@@ -137,12 +137,12 @@ targets-bad:
 # current from one node of its supply pin, so the top's share, from its M7
 # pins to the V5 vias on the partitions' M5 straps, is solved by an own
 # script. The powers are the sign-off command's figures: each partition's in
-# runs/signoff.csv (runs R4 and R5), and the top's own cells' from its run R5
-# (the sum of power/instances.tsv without the partitions). The bad copy
-# triples the front end's power and must fail.
-TOP_IR_BANK_MW     ?= 35.07
-TOP_IR_FRONTEND_MW ?= 10.646
-TOP_IR_TOP_MW      ?= 3.06
+# runs/signoff.csv (the bank's run R6, the front end's run R7), and the top's
+# own cells' from its run R7 (the sum of power/instances.tsv without the
+# partitions). The bad copy triples the front end's power and must fail.
+TOP_IR_BANK_MW     ?= 35.10
+TOP_IR_FRONTEND_MW ?= 10.288
+TOP_IR_TOP_MW      ?= 2.955
 TOP_IR_ARGS         = $(BUILD_DIR)/msix_top/6_final.odb $(BUILD_DIR)/msix_bank/6_final.odb \
                       $(BUILD_DIR)/msix_frontend/6_final.odb --bank-mw $(TOP_IR_BANK_MW) --top-mw $(TOP_IR_TOP_MW)
 
@@ -214,6 +214,55 @@ eco-synth: eco-rtl
 	LEVEL=msix_bank OUT=$(BUILD_DIR)/msix_bank-eco $(YOSYS) -c $(ECO_DIR)/flow/synth/synth.tcl \
 	  > $(BUILD_DIR)/msix_bank-eco/logs/1_synth.log 2>&1 \
 	  || { tail -40 $(BUILD_DIR)/msix_bank-eco/logs/1_synth.log; exit 1; }
+
+# Revision B's bank in layout: the functional patch on the base routed bank
+# (flow/scripts/eco_patch.tcl), its route and the final stage, in
+# $(BUILD_DIR)/msix_bank-eco, which revision B's sign-off configuration
+# names. The route of the changed nets alone does not come clean (run R7),
+# so the patched bank is routed again whole from its guides. The final stage
+# runs in a folder whose msix_bank is a link to the revision's.
+ECO_BANK := $(BUILD_DIR)/msix_bank-eco
+ECO_REVB := $(BUILD_DIR)/revb
+
+.PHONY: eco-layout
+eco-layout: eco-synth $(BUILD_DIR)/msix_bank/6_4_eco.odb
+	@mkdir -p $(ECO_BANK)/logs $(ECO_REVB)
+	ECO_ROUTE=whole $(call flow_env,msix_bank) $(OPENROAD) -exit -no_init flow/scripts/eco_patch.tcl \
+	  > $(ECO_BANK)/logs/6_4_eco_patch.log 2>&1 || { tail -40 $(ECO_BANK)/logs/6_4_eco_patch.log; exit 1; }
+	ln -sfn $(abspath $(ECO_BANK)) $(ECO_REVB)/msix_bank
+	LEVEL=msix_bank BUILD_DIR=$(ECO_REVB) FLOW_VIEWS=views PYTHONDONTWRITEBYTECODE=1 $(OPENROAD) -exit -no_init \
+	  flow/scripts/final.tcl > $(ECO_BANK)/logs/6_4_final.log 2>&1 || { tail -40 $(ECO_BANK)/logs/6_4_final.log; exit 1; }
+	$(KLAYOUT) -zz -rd design=msix_bank -rd def_file=$(ECO_BANK)/6_final.def \
+	  -rd tech_file=$$(sed -n 1p $(ECO_BANK)/6_final.streams) \
+	  -rd lef_files="$$(sed -n 2p $(ECO_BANK)/6_final.streams)" \
+	  -rd gds_files="$$(sed -n 3p $(ECO_BANK)/6_final.streams)" \
+	  -rd out_file=$(ECO_BANK)/6_final.gds -r flow/scripts/gds.py \
+	  > $(ECO_BANK)/logs/6_gds.log 2>&1 || { tail -40 $(ECO_BANK)/logs/6_gds.log; exit 1; }
+	for corner in $(FLOW_CORNERS); do \
+	  FLOW_CORNER=$$corner FLOW_VIEW_STAGE=6_final FLOW_VIEW_DIR=views LEVEL=msix_bank BUILD_DIR=$(ECO_REVB) \
+	    FLOW_VIEWS=views PYTHONDONTWRITEBYTECODE=1 $(OPENROAD) -exit -no_init flow/scripts/views.tcl \
+	    > $(ECO_BANK)/logs/6_views_$$corner.log 2>&1 || { tail -40 $(ECO_BANK)/logs/6_views_$$corner.log; exit 1; }; \
+	done
+	cp $(ECO_BANK)/6_final.v $(ECO_BANK)/6_final.spef constraints/msix_bank/*.sdc $(ECO_BANK)/views/
+
+# Revision B's top: the base top's layout, unchanged, streamed again with
+# revision B's bank GDS in place of the base bank's.
+ECO_TOP := $(BUILD_DIR)/msix_top-eco
+
+.PHONY: eco-top-layout
+eco-top-layout: $(BUILD_DIR)/msix_top/6_final.gds
+	test -f $(ECO_BANK)/6_final.gds -a -f $(ECO_BANK)/views/msix_bank_SS.lib
+	@mkdir -p $(ECO_TOP)/logs
+	cp $(BUILD_DIR)/msix_top/1_synth.v $(BUILD_DIR)/msix_top/6_final.odb $(BUILD_DIR)/msix_top/6_final.def \
+	  $(BUILD_DIR)/msix_top/6_final.v $(BUILD_DIR)/msix_top/6_final.spef $(ECO_TOP)/
+	sed -e '2,3s|/msix_bank/|/msix_bank-eco/|g' $(BUILD_DIR)/msix_top/6_final.streams > $(ECO_TOP)/6_final.streams
+	grep -q msix_bank-eco/6_final.gds $(ECO_TOP)/6_final.streams
+	$(KLAYOUT) -zz -rd design=msix_top -rd def_file=$(ECO_TOP)/6_final.def \
+	  -rd tech_file=$$(sed -n 1p $(ECO_TOP)/6_final.streams) \
+	  -rd lef_files="$$(sed -n 2p $(ECO_TOP)/6_final.streams)" \
+	  -rd gds_files="$$(sed -n 3p $(ECO_TOP)/6_final.streams)" \
+	  -rd out_file=$(ECO_TOP)/6_final.gds -r flow/scripts/gds.py \
+	  > $(ECO_TOP)/logs/6_gds.log 2>&1 || { tail -40 $(ECO_TOP)/logs/6_gds.log; exit 1; }
 
 # The function checks of revision B's bank and top
 eco-bench: eco-rtl

@@ -280,7 +280,13 @@ proc eco_detailed_route {reports label rounds} {
   }
   check_antennas -report_file $reports/${label}_antennas.rpt
   if {![design_is_routed]} {
-    error "ECO: unrouted nets remain"
+    set open {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend open [$net getName]
+      }
+    }
+    error "ECO: unrouted nets remain: [lrange $open 0 9]"
   }
 }
 

@@ -66,16 +66,47 @@ write_db $eco_build/6_4_2_placed.odb
 # The changed nets and the nets across the new cells are routed (see
 # eco_route_changed). A route with new markers is written aside for
 # inspection, not as the revision's database.
+# With ECO_ROUTE=whole, every wire is removed instead and the block is
+# routed again from its guides, as in the flow's own route: the route of the
+# changed nets alone did not come clean (runs R6 and R7).
+set route_mode changed
+if {[info exists ::env(ECO_ROUTE)]} {
+  set route_mode $::env(ECO_ROUTE)
+}
 set rounds $eco_route_rounds
 if {[info exists ::env(ECO_ROUTE_ROUNDS)]} {
   set rounds $::env(ECO_ROUTE_ROUNDS)
 }
 set route_start [clock seconds]
-set new_markers [eco_route_changed $reports 6_4_eco $touched [concat $new_cells $moved_old] \
-                   $build/6_4_eco.odb $eco_build/6_4_eco_routed.odb $rounds]
-set touched $::eco_rerouted
-set routed [expr {[llength $new_markers] == 0}]
-puts "ECO: detailed route and marker check took [expr {[clock seconds] - $route_start}] s"
+if {$route_mode eq "whole"} {
+  set touched {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      lappend touched [$net getName]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  # The incremental global route left a new two-pin net of the patch without
+  # a guide (eco_cell_59_y, run R7), so the whole block is routed globally
+  # again before its detailed route.
+  set_thread_count $eco_route_thread_count
+  global_route -congestion_report_file $reports/6_4_eco_congestion_whole.rpt
+  eco_detailed_route $reports 6_4_eco $route_rounds
+  set markers [drt::detailed_route_num_drvs]
+  set routed [expr {$markers == 0}]
+  set new_markers [expr {$routed ? {} : [list "$markers router markers after the whole route"]}]
+  write_db $eco_build/6_4_eco_routed.odb
+} elseif {$route_mode eq "changed"} {
+  set new_markers [eco_route_changed $reports 6_4_eco $touched [concat $new_cells $moved_old] \
+                     $build/6_4_eco.odb $eco_build/6_4_eco_routed.odb $rounds]
+  set touched $::eco_rerouted
+  set routed [expr {[llength $new_markers] == 0}]
+} else {
+  error "ECO_ROUTE is changed or whole, not $route_mode"
+}
+puts "ECO: detailed route ($route_mode) took [expr {[clock seconds] - $route_start}] s"
 eco_report_changes $reports/6_4_eco_changes.rpt ECO $cells_after_patch $touched
 if {$routed} {
   file rename -force $eco_build/6_4_eco_routed.odb $eco_build/6_4_eco.odb
@@ -91,5 +122,5 @@ if {$routed} {
 exec openroad -python -exit flow/scripts/eco_patch.py compare \
   $build/6_4_eco.odb $result $reports/6_4_eco_frozen.rpt >@ stdout 2>@ stderr
 if {!$routed} {
-  error "ECO: the route of the changed nets left [llength $new_markers] new markers"
+  error "ECO: the $route_mode route left markers: [lindex $new_markers 0]"
 }

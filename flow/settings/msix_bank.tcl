@@ -60,3 +60,10 @@ set place_density_margin 0.33
 # Scan
 # ----------------------------------------------------------------------------
 set scan_domains      {{clk {0 1 2 3}}}
+
+# ----------------------------------------------------------------------------
+# Revision B
+# ----------------------------------------------------------------------------
+# The ECO of revision B, when it routes the whole block again, runs on a
+# fixed count of twelve threads.
+set eco_route_thread_count 12
