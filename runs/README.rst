@@ -239,3 +239,4 @@ Records:
 * ``eco_e1.rst``: revision B's RTL patch, its synthesis, models and function checks on both revisions.
 * ``eco_e2.rst``: the functional patch of revision B on the routed bank database, and why its route did not come clean.
 * ``route_r7.rst``: the front end and the top rebuilt from their trees after the review of run R6; the front end signed off, the top open only on the IR tool item, flat timing passing, and the post-route ECO's route judged by new router markers.
+* ``eco_e3.rst``: revision B's bank routed whole and run through the sign-off command: routing, DRC, LVS and the 300-cell goal pass, equivalence and timing fail.

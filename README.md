@@ -54,8 +54,12 @@ section 4). The design as a whole is not signed off:
 - Revision B (the ECO of requirements section 7) is specified, modelled and
   tested in RTL on both revisions (runs/eco_e1.rst). Its script on the routed
   bank database makes the functional patch (213 cells added, 203 removed,
-  none moved), but the route of the changed nets does not come clean
-  (runs/eco_e2.rst, runs/route_r7.rst).
+  none moved). The route of the changed nets alone did not come clean in
+  three attempts; routed whole (`make eco-layout`), revision B's bank passes
+  routing, DRC, LVS, IR and its 300-cell goal, but it is not equivalent to
+  revision B's netlist (834 registers differ) and misses timing, because the
+  patch is wrong and no repair follows it (runs/eco_e3.rst). Revision B is
+  not signed off.
 
 Every open item stands in `signoff/pending` with its figure.
 
@@ -86,7 +90,7 @@ Figures that rest on the SRAMs' typical-only Liberty are estimates.
 | Size (estimate) | about 110,000 cells, 33 SRAMs | 68,810 cells synthesized, 33 SRAMs; bank 13,004 at depth 20, front end 12,107, top 4,687 | R6, 25f781d |
 | Power, sustained workload | reported | bank 35.10 mW (R6), front end 10.29 mW (R7) at TT; 153.6 mW for the block (the top's run R7) (estimates on the SRAMs' given powers) | R6, 25f781d; R7, 07aa88d |
 | DRC and LVS | clean | every level clean in the sign-off command (its deck on 173 of 864 windows at the top) | R6, 25f781d; R7, 07aa88d |
-| ECO revision | one message when a replay and an event meet | specified; one message at distances 1 and 2 in every bank in the testbench; models checked; bank of revision B 13,017 cells, 4,136 flops; the script on the routed database is not finished | E1, 076b21e |
+| ECO revision | one message when a replay and an event meet | specified; one message at distances 1 and 2 in every bank in the testbench; models checked; bank of revision B 13,017 cells, 4,136 flops in synthesis; in layout 213 cells added (goal 300), routed whole, DRC and LVS clean, but not equivalent (834 registers) and -504 ps of setup: not signed off | E1, 076b21e; E3, be58350 |
 
 The design comes out at 63% of the cell estimate with the queue depth at 20,
 the largest accepted depth; the flops are near their estimates and the logic
