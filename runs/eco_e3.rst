@@ -78,8 +78,13 @@ The sign-off command on revision B's bank (msix_bank-eco.toml, run without
   group bits among them), and 833 from the RTL; the gate-level simulation
   of the final netlist fails the mask test. Run E2's patch matched its
   cones by structure and then by 8,192 random patterns, and a match by
-  simulation is not a proof: the patch itself is wrong, well beyond the
-  195 registers that revision B changes.
+  simulation is not a proof: the patch itself is wrong. The registers that
+  differ are, in each of the 64 PBA groups, the 13 group bits that revision
+  B leaves unchanged (bits 0 to 2, 4 to 12 and 15), and credit_return[1];
+  the 192 group bits that the patch changed (bits 3, 13 and 14) and
+  credit_return[0] prove equal. The patch therefore breaks logic that the
+  changed cones share with unchanged ones; the 214 base gates that it
+  reuses at the leaves of its cones are the first suspects.
 - Timing fails: setup -504 ps at SS, from u_pba.clear, which now drives 192
   new OA21 gates with no buffer (the patch copies no buffer of revision B
   and no repair runs after it): 410 pins over the slew limit, up to 2.4 ns,
@@ -90,9 +95,9 @@ The sign-off command on revision B's bank (msix_bank-eco.toml, run without
 4 Open
 ======
 
-- The functional patch: find why 834 registers differ (the sweep of shared
-  gates and the simulation matches are the first suspects), and prove each
-  cone before it is copied.
+- The functional patch: find why the unchanged group bits and
+  credit_return[1] differ (the reused base gates and the sweep are the first
+  suspects), and prove each cone before it is copied.
 - Repair after the patch (buffering of u_pba.clear and of the other new
   nets, and setup and hold), counted in the 300-cell goal.
 - The except list of [frozen], from the final patch's removed cells.
