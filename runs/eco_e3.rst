@@ -78,13 +78,16 @@ The sign-off command on revision B's bank (msix_bank-eco.toml, run without
   group bits among them), and 833 from the RTL; the gate-level simulation
   of the final netlist fails the mask test. Run E2's patch matched its
   cones by structure and then by 8,192 random patterns, and a match by
-  simulation is not a proof: the patch itself is wrong. The registers that
-  differ are, in each of the 64 PBA groups, the 13 group bits that revision
-  B leaves unchanged (bits 0 to 2, 4 to 12 and 15), and credit_return[1];
-  the 192 group bits that the patch changed (bits 3, 13 and 14) and
-  credit_return[0] prove equal. The patch therefore breaks logic that the
-  changed cones share with unchanged ones; the 214 base gates that it
-  reuses at the leaves of its cones are the first suspects.
+  simulation is not a proof: the patch is incomplete. The registers that
+  differ are, in each of the 64 PBA groups, the 13 group bits that the patch
+  left alone (bits 0 to 2, 4 to 12 and 15), and credit_return[0] and [1];
+  the 192 group bits that it patched (bits 3, 13 and 14) prove equal, while
+  credit_return[0], patched too, does not. Since the cones of the bits left
+  alone are the base's, unchanged,
+  revision B changes those registers too, under conditions that the 8,192
+  random patterns did not reach: the changed registers were found by
+  simulation, and every PBA bit's next state follows the changed decide
+  terms.
 - Timing fails: setup -504 ps at SS, from u_pba.clear, which now drives 192
   new OA21 gates with no buffer (the patch copies no buffer of revision B
   and no repair runs after it): 410 pins over the slew limit, up to 2.4 ns,
@@ -95,9 +98,10 @@ The sign-off command on revision B's bank (msix_bank-eco.toml, run without
 4 Open
 ======
 
-- The functional patch: find why the unchanged group bits and
-  credit_return[1] differ (the reused base gates and the sweep are the first
-  suspects), and prove each cone before it is copied.
+- The functional patch: find the changed registers by proof, not by
+  random simulation, and patch at the changed internal nets that the PBA
+  bits share (the decide stage's terms), not by a copy of each register's
+  cone, which for all 1,024 PBA bits would exceed the 300-cell goal.
 - Repair after the patch (buffering of u_pba.clear and of the other new
   nets, and setup and hold), counted in the 300-cell goal.
 - The except list of [frozen], from the final patch's removed cells.
