@@ -57,8 +57,9 @@ section 4). The design as a whole is not signed off:
   none moved). The route of the changed nets alone did not come clean in
   three attempts; routed whole (`make eco-layout`), revision B's bank passes
   routing, DRC, LVS, IR and its 300-cell goal, but it is not equivalent to
-  revision B's netlist (834 registers differ) and misses timing, because the
-  patch is wrong and no repair follows it (runs/eco_e3.rst). Revision B is
+  revision B's netlist (834 registers differ: the patch found its changed
+  registers by random simulation and missed most PBA bits) and misses
+  timing, since no repair follows the patch (runs/eco_e3.rst). Revision B is
   not signed off.
 
 Every open item stands in `signoff/pending` with its figure.
