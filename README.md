@@ -139,6 +139,7 @@ sign-off of every level.
 | `make targets` | utilization, channel and SLVT targets on every level (`make targets-bad` must fail on each) |
 | `make top-ir` | the top's share of the static IR drop, from its M7 pins to the partitions' V5 vias (`make top-ir-bad` must fail) |
 | `make eco-rtl`, `make eco-synth`, `make eco-bench` | revision B's RTL (the patches of `eco/` on a copy), its synthesized bank, and its function checks |
+| `make eco-layout`, `make eco-top-layout` | revision B's bank patched on the base routed bank, routed whole, to GDS and views; the base top streamed again with it |
 | `make signoff` | every level to GDS and views, the sign-off command on each, then the scan flush, flat timing, targets, the top's IR share and the four-state run |
 
 The sign-off command does not trace scan chains, time the hierarchy flat or
