@@ -42,7 +42,7 @@ test-model:
 	python3 -m pytest -q tests/model
 
 test-own:
-	$(MAKE) -C tests queue_depth four_state four_state_forced_x eco_markers BUILD_DIR=$(abspath $(BUILD_DIR))/tests
+	$(MAKE) -C tests queue_depth four_state four_state_forced_x eco_markers eco_proof BUILD_DIR=$(abspath $(BUILD_DIR))/tests
 
 model:
 	$(MAKE) -C model model seeded BUILD=$(abspath $(BUILD_DIR))/model
@@ -218,16 +218,16 @@ eco-synth: eco-rtl
 # Revision B's bank in layout: the functional patch on the base routed bank
 # (flow/scripts/eco_patch.tcl), its route and the final stage, in
 # $(BUILD_DIR)/msix_bank-eco, which revision B's sign-off configuration
-# names. The route of the changed nets alone does not come clean (run R7),
-# so the patched bank is routed again whole from its guides. The final stage
-# runs in a folder whose msix_bank is a link to the revision's.
+# names. Only the changed nets and those across the new cells are routed,
+# with every other net held. The final stage runs in a folder whose
+# msix_bank is a link to the revision's.
 ECO_BANK := $(BUILD_DIR)/msix_bank-eco
 ECO_REVB := $(BUILD_DIR)/revb
 
 .PHONY: eco-layout
 eco-layout: eco-synth $(BUILD_DIR)/msix_bank/6_4_eco.odb
 	@mkdir -p $(ECO_BANK)/logs $(ECO_REVB)
-	ECO_ROUTE=whole $(call flow_env,msix_bank) $(OPENROAD) -exit -no_init flow/scripts/eco_patch.tcl \
+	$(call flow_env,msix_bank) $(OPENROAD) -exit -no_init flow/scripts/eco_patch.tcl \
 	  > $(ECO_BANK)/logs/6_4_eco_patch.log 2>&1 || { tail -40 $(ECO_BANK)/logs/6_4_eco_patch.log; exit 1; }
 	ln -sfn $(abspath $(ECO_BANK)) $(ECO_REVB)/msix_bank
 	LEVEL=msix_bank BUILD_DIR=$(ECO_REVB) FLOW_VIEWS=views PYTHONDONTWRITEBYTECODE=1 $(OPENROAD) -exit -no_init \
@@ -246,7 +246,8 @@ eco-layout: eco-synth $(BUILD_DIR)/msix_bank/6_4_eco.odb
 	cp $(ECO_BANK)/6_final.v $(ECO_BANK)/6_final.spef constraints/msix_bank/*.sdc $(ECO_BANK)/views/
 
 # Revision B's top: the base top's layout, unchanged, streamed again with
-# revision B's bank GDS in place of the base bank's.
+# revision B's bank GDS in place of the base bank's, and its timing views
+# written against revision B's bank views.
 ECO_TOP := $(BUILD_DIR)/msix_top-eco
 
 .PHONY: eco-top-layout
@@ -263,6 +264,14 @@ eco-top-layout: $(BUILD_DIR)/msix_top/6_final.gds
 	  -rd gds_files="$$(sed -n 3p $(ECO_TOP)/6_final.streams)" \
 	  -rd out_file=$(ECO_TOP)/6_final.gds -r flow/scripts/gds.py \
 	  > $(ECO_TOP)/logs/6_gds.log 2>&1 || { tail -40 $(ECO_TOP)/logs/6_gds.log; exit 1; }
+	ln -sfn $(abspath $(ECO_TOP)) $(ECO_REVB)/msix_top
+	ln -sfn $(abspath $(BUILD_DIR)/msix_frontend) $(ECO_REVB)/msix_frontend
+	for corner in $(FLOW_CORNERS); do \
+	  FLOW_CORNER=$$corner FLOW_VIEW_STAGE=6_final FLOW_VIEW_DIR=views LEVEL=msix_top BUILD_DIR=$(ECO_REVB) \
+	    FLOW_VIEWS=views PYTHONDONTWRITEBYTECODE=1 $(OPENROAD) -exit -no_init flow/scripts/views.tcl \
+	    > $(ECO_TOP)/logs/6_views_$$corner.log 2>&1 || { tail -40 $(ECO_TOP)/logs/6_views_$$corner.log; exit 1; }; \
+	done
+	cp $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef constraints/msix_top/*.sdc $(ECO_TOP)/views/
 
 # The function checks of revision B's bank and top
 eco-bench: eco-rtl
@@ -275,3 +284,54 @@ eco-bench: eco-rtl
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
 	for level in $(ECO_LEVELS); do tail -n 25 $(BUILD_DIR)/signoff/$$level-eco.bench.log; done; \
 	exit $$status
+
+# The project's own checks on revision B's final databases: the levels of
+# revision B are linked into $(ECO_REVB), the scan flush, flat timing,
+# targets, the top's IR share and the four-state run then read them there.
+# The bank's power is the sign-off command's figure for revision B (run E4).
+TOP_IR_ECO_BANK_MW ?= 35.11
+ECO_FLAT           := $(ECO_REVB)/flat/6_final
+
+.PHONY: eco-checks
+eco-checks: eco-rtl
+	test -f $(ECO_BANK)/6_final.odb -a -f $(ECO_TOP)/6_final.odb
+	ln -sfn $(abspath $(ECO_BANK)) $(ECO_REVB)/msix_bank
+	ln -sfn $(abspath $(BUILD_DIR)/msix_frontend) $(ECO_REVB)/msix_frontend
+	ln -sfn $(abspath $(ECO_TOP)) $(ECO_REVB)/msix_top
+	@mkdir -p $(ECO_FLAT)/logs
+	@for level in $(FLOW_LEVELS); do \
+	  ln -sf $(abspath $(ECO_REVB))/$$level/6_final.v $(ECO_FLAT)/$$level.v; \
+	  ln -sf $(abspath $(ECO_REVB))/$$level/6_final.spef $(ECO_FLAT)/$$level.spef; \
+	done
+	@status=0; \
+	BUILD_DIR=$(ECO_REVB) tests/scan/run.sh --stage 6_final || status=1; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    log=$(ECO_FLAT)/logs/flat_$${mode}_$$corner.log; \
+	    FLAT_STAGE=6_final FLAT_MODE=$$mode FLAT_CORNER=$$corner BUILD_DIR=$(ECO_REVB) \
+	      $(STA) -no_init -threads 4 -exit flow/flat_timing.tcl > $$log 2>&1 || status=1; \
+	    echo "$$mode $$corner: $$(tail -n 1 $$log)"; \
+	  done; \
+	done; \
+	$(OPENROAD) -python -exit flow/checks/targets.py \
+	  $(foreach level,$(FLOW_LEVELS),$(ECO_REVB)/$(level)/6_final.odb) || status=1; \
+	$(OPENROAD) -python -exit flow/checks/top_ir.py $(ECO_TOP)/6_final.odb $(ECO_BANK)/6_final.odb \
+	  $(BUILD_DIR)/msix_frontend/6_final.odb --bank-mw $(TOP_IR_ECO_BANK_MW) --top-mw $(TOP_IR_TOP_MW) \
+	  --frontend-mw $(TOP_IR_FRONTEND_MW) || status=1; \
+	FOUR_STATE_DESIGN=$(ECO_DIR)/design/msix_top.json BUILD_DIR=$(abspath $(ECO_REVB))/tests \
+	  tests/four_state/run.sh || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off views of both revisions
+# ----------------------------------------------------------------------------
+# Every level of the base revision and of revision B is copied into
+# $(BUILD_DIR)/handoff/<revision>/<level>, with a checksum list for each
+# revision. eco-top-layout streams revision B's bank GDS but does not name
+# eco-layout as a prerequisite, so .WAIT holds it back under make -j until
+# eco-layout has finished.
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+
+.PHONY: handoff
+handoff: gds views eco-layout .WAIT eco-top-layout
+	flow/scripts/handoff.sh $(BUILD_DIR) $(HANDOFF_DIR)

@@ -12,36 +12,163 @@ partitions and an event front-end partition. It runs at 900 MHz at the SS
 corner. Its ports and outcomes are specified in the interface specification,
 and its registers in the register specification.
 
-Two revisions are delivered, a base revision and an ECO revision that differs
-in one outcome of the banks (section 9). Both have the same outline, pins and
-supply pins, so either can be placed in the same spot.
+Two revisions are delivered, the base revision and revision B (the ECO
+revision), which differs in one outcome of the banks (section 9). Both have
+the same outline, pins and supply pins, so either can be placed in the same
+spot.
 
 2 Hand-off views
 ================
 
-The views of the following table are delivered for each revision. The
-Makefile builds them from a clean checkout. Whether each view has passed
-sign-off, and the figures measured on it, are recorded in the run records.
+Every view is built by make under ``build/`` from a clean checkout, and none
+is committed. ``make handoff`` builds every level of both revisions and then
+copies their views into ``build/handoff/base/<level>/`` and
+``build/handoff/eco/<level>/``. It stops, and copies nothing, if any file is
+missing or empty. Each revision's folder also holds ``manifest.sha256``, the
+SHA-256 checksum of every file in it, which ``sha256sum -c manifest.sha256``
+checks from inside that folder.
 
-==========  ==========  ====================================================================
-View        Format      Contents
-==========  ==========  ====================================================================
-GDS         GDSII       full layout of msix_top, partitions and macros included
-LEF         LEF         abstract: L-shaped outline, signal pins, M7 supply pins,
-                        obstructions on M1 to M7
-Liberty     .lib        timing model at the SS, TT and FF corners, each written alone
-Netlist     Verilog     gate-level netlist after scan insertion, msix_top with the
-                        netlists of msix_bank and msix_frontend
-SPEF        SPEF        extracted parasitics of each level, the partitions' with their
-                        instance paths
-SDC         SDC         constraints by mode (func and shift)
-==========  ==========  ====================================================================
+The chip integrates msix_top alone. The views of msix_bank and msix_frontend
+are delivered as well, because the top's netlist and SPEF hold only the top's
+own logic, and a flat timing run needs every level.
 
-The SRAMs of the kit have a typical-only Liberty view. They are derated by
-10% at the SS and FF corners, so every timing arc that passes through an SRAM
-is an estimate. The timing views are written from constraints without a
-driving cell on the clock port, so that they do not count that cell into
-every arc.
+2.1 Files
+---------
+
+The files of one level are listed in the following table, with the file
+under ``build/`` that each is copied from and the target that builds it in
+the base revision. ``make gds`` and ``make views`` build every level.
+
+========  ======================  ===============================  =====================
+View      File                    Copied from                      Target
+========  ======================  ===============================  =====================
+database  <level>.odb             <level>/6_final.odb              make <level>-final
+GDS       <level>.gds             <level>/6_final.gds              make <level>-gds
+LEF       <level>.lef             <level>/views/<level>.lef        make <level>-views
+Liberty   <level>_SS.lib,         <level>/views/<level>_SS.lib,    make <level>-views
+          <level>_TT.lib,         <level>_TT.lib, <level>_FF.lib
+          <level>_FF.lib
+netlist   <level>.v               <level>/views/6_final.v          make <level>-views
+SPEF      <level>_SS.spef,        <level>/views/6_final.spef       make <level>-views
+          <level>_TT.spef,        (one file for every corner)
+          <level>_FF.spef
+SDC       func.sdc, shift.sdc,    <level>/views/func.sdc,          make <level>-views
+          common.sdc              shift.sdc, common.sdc
+========  ======================  ===============================  =====================
+
+Revision B's files are copied from the folders of the following table. The
+front end is the same in both revisions, so its files are the base front
+end's.
+
+=============  =================  ====================  ====================  ==================
+Level          Database and GDS   LEF, Liberty, SDC     Netlist and SPEF      Target
+=============  =================  ====================  ====================  ==================
+msix_bank      msix_bank-eco      msix_bank-eco/views   msix_bank-eco/views   make eco-layout
+msix_frontend  msix_frontend      msix_frontend/views   msix_frontend/views   as in the base
+msix_top       msix_top-eco       msix_top-eco/views    msix_top-eco          make eco-top-layout
+=============  =================  ====================  ====================  ==================
+
+2.2 Database and GDS
+--------------------
+
+The database is the routed OpenROAD database after fill, which the sign-off
+command reads. The GDS is streamed by KLayout from the final DEF with the
+kit's cell layouts, and the top's GDS holds the partitions' GDS of the same
+revision. The kit's SRAM models (fakeram_256x64, fakeram7_256x34 and
+fakeregfile_64x64) ship no layout. They remain empty cells under those names
+in every GDS, and the layout of the SRAMs must be merged in under the same
+names.
+
+2.3 LEF
+-------
+
+The LEF is an abstract with the level's signal and supply pins. Its
+obstructions cover the whole bounding box of the level on the implant layers
+and on every routing layer that the level uses (M1 to M5 in a partition, M1
+to M7 at the top), so that the views of the placed and the routed level
+agree. For msix_top the box is 310.068 x 268.65 um. The notch, from
+(79.11, 198.99) to (310.068, 268.65) um, lies outside the die but is blocked
+in the LEF. This LEF therefore cannot serve, as it is, a chip floorplan that
+places the replay buffer in the notch. The L is given by the die area of the
+database and in section 6.
+
+2.4 Liberty
+-----------
+
+Each Liberty view is a timing model of mode func at one corner, written in an
+OpenROAD session of its own from the routed netlist, its extraction and
+propagated clocks. The corners are those of the kit's cell libraries,
+listed in the following table.
+
+======  =======  ===========
+Corner  Supply   Temperature
+======  =======  ===========
+SS      0.63 V   100 C
+TT      0.70 V   25 C
+FF      0.77 V   0 C
+======  =======  ===========
+
+The views are written without driving cells on the inputs, because
+write_timing_model counts the clock port's driver into every arc. The kit's
+SRAMs have a typical-only Liberty, which the constraints derate by 10% at
+every corner, so every arc that passes through an SRAM is an estimate. Mode
+shift has no Liberty view, and it is timed from the netlist and the SDC.
+
+2.5 Netlist
+-----------
+
+The netlist is the routed level in Verilog after scan insertion, without
+fillers, decaps and taps. The top's netlist holds msix_top alone and
+instantiates msix_bank (u_bank0 to u_bank3) and msix_frontend (u_frontend),
+whose netlists are those of their own levels in the same revision.
+
+2.6 SPEF
+--------
+
+Each level is extracted once by OpenRCX with the platform's rule file
+(rcx_patterns.rules), which holds one process corner and no corner-specific
+RC. The three SPEF files of a level are therefore the same extraction under
+the name of each timing corner, and they are equal byte for byte. Timing at
+every corner uses this extraction with the constraints' 5% derate on nets.
+For flat timing, the top's SPEF is read at the top and each partition's with
+the path of its instance (``read_spef -path u_bank2 msix_bank_SS.spef``).
+
+2.7 SDC
+-------
+
+func.sdc and shift.sdc are the constraints of the two modes. Each sets the
+core clock period and the value of scan_en, then sources common.sdc from its
+own folder, so the three files must stay together. common.sdc sources the
+sign-off command's sdc.tcl, which sets every port budget against the register
+clock pin nearest the mean clock arrival. The constraints therefore load only
+in OpenROAD or OpenSTA on a machine where that command is installed. On a
+routed netlist the Tcl variable ``::clock_tree_built`` must be set to 1
+before they are read, so that the clocks are propagated. With
+``::writing_timing_views`` set to 1 they leave out the input driving cells,
+as for the Liberty views.
+
+2.8 Status
+----------
+
+The sign-off state of each level is given in the following table. Each run
+is named with its record under ``runs/``.
+
+=============  ========  ======================================================  ===================
+Level          Revision  Sign-off command                                        Run
+=============  ========  ======================================================  ===================
+msix_bank      base      SIGNOFF PASS                                            R6 (route_r6.rst)
+msix_frontend  both      SIGNOFF PASS                                            R7 (route_r7.rst)
+msix_top       base      SIGNOFF OPEN on the IR drop alone, a tool item. The     R7 (route_r7.rst)
+                         top's own share stands in for it (0.783% against
+                         1.5%, ``make top-ir``).
+msix_bank      B         SIGNOFF FAIL, equivalence and timing (section 9.4)      E3 (eco_e3.rst)
+msix_top       B         stopped before the end, since its bank is not           E3 (eco_e3.rst)
+                         equivalent
+=============  ========  ======================================================  ===================
+
+Flat timing across the levels passes on the base revision's final netlists,
+with 15.5 ps of skew between the partitions at SS against 30 ps, setup
++5.5 ps and hold +4.1 ps (run R7). It has not been run on revision B.
 
 3 Clocks and resets
 ===================
@@ -64,8 +191,11 @@ the registers outside.
 rst_n and ring_rst_n are asynchronous and active low. The block synchronizes
 each one itself, and either can be asserted alone or with the other at any
 time. Each must be held low for at least 8 ring_clk cycles (80 ns), with both
-clocks running. After rst_n rises, the block initializes its memories, and
-evt_ready and tl_req_ready rise within 272 clk cycles.
+clocks running, so that the ring client's handshake with the core returns to
+idle. After rst_n rises, the block initializes its memories, and evt_ready
+and tl_req_ready rise within 272 clk cycles. The reset length is derived in
+the design specification, section 12, and the ports' behaviour in reset is
+given in the interface specification, section 9.
 
 4 Port budgets
 ==============
@@ -87,16 +217,40 @@ ring_out\_    ring_clk    none      4 ns      BUFx4_ASAP7_75t_R    10 fF
 A driver must be at least as strong as the cell named, and a load must not
 exceed the figure given. The evt\_ budget allows for queue engines across the
 die. The tl\_ budget assumes the transaction layer beside the notch. The scan
-ports are timed only in mode shift, against the 10 ns shift clock.
+ports are timed only in mode shift, with 7 ns outside the block (70% of the
+10 ns shift clock), against clk for chains 0 to 22 and ring_clk for chain 23.
 
-5 Ordering constraint on tl_req
-===============================
+The partitions' constraints budget their ports at 70% of the period outside
+the partition, and their reset input at 40% (design specification,
+section 11). These budgets serve the top's own flat timing. The chip never
+drives a partition port.
+
+5 Transaction-layer ordering
+============================
+
+The transaction layer can rely on the order rules of the following table,
+which the interface specification, section 7, gives in full.
+
+=========================  ====================================================
+Case                       Rule
+=========================  ====================================================
+requests at tl_req         executed in the order in which they transferred
+completions                transfer at tl_cpl in the order of their reads
+completion and messages    a completion transfers only after every message of
+                           an operation granted before its read has
+                           transferred at tl_msg
+messages of one vector     transfer in grant order
+messages of two banks      no order among them
+events and requests        the order between an engine's events and tl_req is
+                           free
+table writes               never wait for tl_msg
+=========================  ====================================================
 
 tl_req carries posted writes and reads as one ordered stream. A read is
 accepted only while one of the block's four completion slots is free, and a
 completion waits until every older message has transferred at tl_msg. A read
-can therefore wait at tl_req for as long as tl_msg_ready stays low, with every
-later request behind it.
+can therefore wait at tl_req for as long as tl_msg_ready stays low, with
+every later request behind it.
 
 The transaction layer must keep its own posted and non-posted queues and keep
 posted writes moving past a read that the block has not yet accepted, as the
@@ -109,24 +263,39 @@ rule in full.
 ==================
 
 The block is an L, because the transaction layer's replay-buffer block owns
-the northeast corner. In the first floorplan the die's corners are (0,0),
-(318,0), (318,187), (75,187), (75,259) and (0,259) in um, and the notch is the
-rectangle from (75,187) to (318,259). The outline is recomputed from the
-synthesized areas and frozen at RTL freeze, and the LEF of each revision gives
-the final figures.
+the northeast corner. The outline was frozen at RTL freeze, with the die's
+corners given in the following table, counterclockwise from the origin.
 
-The pins lie on the edges of the following table.
+======  ========  ========
+Corner  x (um)    y (um)
+======  ========  ========
+1       0         0
+2       310.068   0
+3       310.068   198.99
+4       79.11     198.99
+5       79.11     268.65
+6       0         268.65
+======  ========  ========
 
-====================  ==================================================
-Ports                 Edge
-====================  ==================================================
-evt\_                 west edge of the west arm
-tl_req\_              the notch's vertical edge
-tl_msg\_, tl_cpl\_    the notch's horizontal edge, near the inner corner
-clk, rst_n            south edge, in the ring column
-ring\_                south edge, in the ring column
-scan\_                south edge, in the ring column and the two bank channels
-====================  ==================================================
+The die covers 67,211 um2 within a bounding box of 310.068 x 268.65 um. The
+notch is the rectangle from (79.11, 198.99) to (310.068, 268.65). The LEF
+blocks the whole bounding box (section 2.3).
+
+The pins lie on the edges of the following table (design specification,
+section 8.2).
+
+====================  ============================================  =====
+Ports                 Edge                                          Layer
+====================  ============================================  =====
+evt\_                 west edge of the west arm (x = 0)             M4
+tl_req\_              the notch's vertical edge (x = 79.11)         M4
+tl_msg\_, tl_cpl\_    the notch's horizontal edge (y = 198.99),     M5
+                      from the inner corner
+clk, rst_n            south edge, in the ring column                M5
+ring\_                south edge, in the ring column                M5
+scan\_                south edge, in the ring column and the two    M5
+                      bank channels
+====================  ============================================  =====
 
 The block routes signals on M1 to M7. The chip can route over it on M8 and
 above only.
@@ -134,50 +303,109 @@ above only.
 7 Power
 =======
 
-The supply pins (VDD and VSS) are the block's vertical M7 straps, which run
-across the whole die. The chip's grid must connect to them from M8. The
-block's static IR drop is held to 3% of the supply on each rail, counted from
-its M7 pins, with 1.5% at the top and 1.5% in each partition. The chip's own
-drop to the M7 pins comes on top of that.
+The supply pins (VDD and VSS) are the block's vertical M7 straps, 0.544 um
+wide at a pitch of 21.6 um for each net, which run across the whole die. The
+chip's grid must connect to them from M8. The block's static IR drop is held
+to 3% of the supply on each rail, counted from its M7 pins, with 1.5% at the
+top and 1.5% in each partition. The chip's own drop to the M7 pins comes on
+top of that.
 
 The macros draw 52.2 mW at full load (eight SRAMs of 12.8 mW in all in each
-bank, and 1.0 mW in the front end). The block's power at the sustained
-workload is recorded in the run records.
+bank, and 1.0 mW in the front end). The block draws 153.6 mW at TT in the
+sustained workload of its testbench (run R7), an estimate that rests on the
+SRAMs' given powers.
 
 8 Scan
 ======
 
 The block has full scan in 24 chains, each within one partition and one clock
-domain, as the following table shows. In mode shift, scan_en is high and both
-clocks run at 10 ns. In mode func, scan_en must be held low.
+domain, as the following table shows with the lengths of the base revision
+(run R6). In mode shift, scan_en is high and both clocks run at 10 ns. In
+mode func, scan_en must be held low.
 
-==============  ========================  ==========
-Chains          Level                     Clock
-==============  ========================  ==========
-[15:0]          u_bank0 to u_bank3, 4     clk
+==============  ========================  ==========  ==============
+Chains          Level                     Clock       Flops a chain
+==============  ========================  ==========  ==============
+[15:0]          u_bank0 to u_bank3, 4     clk         1,033 or 1,034
                 each, in that order
-[19:16]         u_frontend                clk
-[22:20]         msix_top's own logic      clk
-[23]            msix_top's own logic      ring_clk
-==============  ========================  ==========
+[19:16]         u_frontend                clk         927
+[22:20]         msix_top's own logic      clk         288 or 289
+[23]            msix_top's own logic      ring_clk    100
+==============  ========================  ==========  ==============
 
-Each chain holds at most about 1,200 flops, and the longest is estimated at
-925. scan_en is also the test enable of every clock gate, so that shift clocks
-every flop. The order of each chain, and whether it inverts, can be read from
-the netlist. The measured chain lengths are recorded in the run records.
+The chains hold 21,209 flops, and the longest holds 1,034, within the 1,200
+planned. In revision B, chain 2 of each bank (chains 2, 6, 10 and 14) holds
+two more flops (section 9.2). scan_en is also the test enable of every clock
+gate, so that shift clocks every flop. The order of each chain, and whether
+it inverts, can be read from the netlist.
 
 9 ECO revision
 ==============
 
-The ECO revision changes one outcome. When an unmask replay and a new event
-for the same vector meet in the forwarding window, the bank sends one message
-instead of two (the interface specification, section 11). Nothing that the
-register ring reads differs, so software cannot tell the revisions apart
-through the ring; the chip's own revision register must carry it.
+9.1 Function
+------------
 
-The change is applied by a script on the routed bank databases. The outline, pins, supply
-pins, macros, power grid and clock tree are those of the base revision, and
-at most 300 cells are added or moved in each bank. The GDS, netlists,
-parasitics and Liberty views differ, and the chip takes the whole set of one
-revision. Both revisions are delivered because the change waits on a
+Revision B changes one outcome of the banks. When an event would send a
+message one or two dispatch slots of its bank after an unmask replay of the
+same vector that sent one, the event sends nothing and leaves the pending bit
+unchanged. The base revision sends both messages. The outcome at each
+distance is given in the interface specification, section 11.2.
+
+Everything else that can be seen at the ports is the same in both revisions
+(interface specification, section 11.3), including the timing and latency of
+every message, the throughput, the resets and the register map. Nothing that
+the register ring reads differs, the ID register included (register
+specification, section 3.1). Software therefore cannot tell the revisions
+apart through the ring, and the chip's own revision register must carry the
+difference. Both revisions are delivered because the change waits on a
 customer's driver qualification.
+
+9.2 Layout
+----------
+
+Revision B's bank is made by a script (``flow/scripts/eco_patch.tcl``) on the
+base bank's routed database, before fill, with the RTL change as a patch in
+``eco/``. The patch drives one net of the decide stage with the revised send
+term, and is proven equal to revision B's netlist on every register input.
+It adds 15 cells (two flops, nine logic cells and four hold buffers),
+removes one and moves none, against the goal of at most 300 cells added and
+moved in each bank (run E4). The two new flops (u_decide.e7_replay_near and
+u_decide.e8_replay_sent) take existing clock leaves and join chain 2 of the
+bank, which grows from 1,033 to 1,035 flops with its polarity unchanged. The
+clock tree's cells, the macros, the pins, the outline and the supply wires
+are those of the base revision. Every signal net of the bank is routed
+again, because a route of the changed nets alone has not come clean (runs
+E3 and E4).
+
+Revision B's top is the base top's layout, unchanged, streamed again with
+revision B's bank GDS. Its timing views are written again against revision
+B's bank views.
+
+9.3 Views
+---------
+
+The files of revision B compare with the base revision's as the following
+table shows. The two manifests give the checksums by which this can be
+checked.
+
+=============  ========================================  ======================================
+Level          Different from the base                   Same as the base
+=============  ========================================  ======================================
+msix_bank      database, GDS, Liberty, netlist, SPEF     LEF, SDC
+msix_frontend  none                                      every file
+msix_top       GDS, Liberty                              database, LEF, netlist, SPEF, SDC
+=============  ========================================  ======================================
+
+The module and cell names are the same in both revisions, so a tool that
+reads a base file in place of a revision B file reports no error. The chip
+must take every file of one revision from that revision's folder.
+
+9.4 Status
+----------
+
+Revision B is not signed off (run E4). Its bank passes equivalence with
+revision B's RTL and netlist, gate-level simulation, routing, DRC, LVS, the
+IR drop, the frozen items and the 300-cell goal, and misses setup by 5.5 ps
+at SS and slew on eight pins, because every wire was routed again. Its top
+has the base top's open items. Its views serve trial integration only until
+revision B is signed off.

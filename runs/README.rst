@@ -220,6 +220,39 @@ estimates.
      - 0 (the command's DRC on 173 of 864 windows, LVS clean)
      - 1,280.3 (own cells)
      - n/a
+   * - R8
+     - 49be197, make signoff from a clean checkout
+     - msix_bank
+     - routed, SIGNOFF PASS (same database as R6)
+     - +1.8 (sign-off command)
+     - 0
+     - +3.9 func FF (sign-off command)
+     - 0
+     - 0 (the command's DRC and LVS clean)
+     - 2,874.3
+     - 57.2%
+   * - R8
+     - 49be197, make signoff from a clean checkout
+     - msix_frontend
+     - routed, SIGNOFF PASS (same netlist as R7)
+     - +8.6 (sign-off command)
+     - 0
+     - +3.5 func FF (sign-off command)
+     - 0
+     - 0 (the command's DRC and LVS clean)
+     - 2,640.1
+     - 63.0%
+   * - R8
+     - 49be197, make signoff from a clean checkout
+     - msix_top
+     - routed, SIGNOFF FAIL: hold (one scan hop), IR tool item
+     - +34.5 (sign-off command)
+     - 0
+     - -0.448 func and shift FF (sign-off command)
+     - 0
+     - 0 (the command's DRC on 173 of 864 windows, LVS clean)
+     - 1,277.0 (own cells)
+     - 15.3% of own rows
 
 Records:
 
@@ -240,3 +273,5 @@ Records:
 * ``eco_e2.rst``: the functional patch of revision B on the routed bank database, and why its route did not come clean.
 * ``route_r7.rst``: the front end and the top rebuilt from their trees after the review of run R6; the front end signed off, the top open only on the IR tool item, flat timing passing, and the post-route ECO's route judged by new router markers.
 * ``eco_e3.rst``: revision B's bank routed whole and run through the sign-off command: routing, DRC, LVS and the 300-cell goal pass, equivalence and timing fail.
+* ``route_r8.rst``: every level from a clean checkout in one ``make signoff``; the partitions repeat exactly, the top misses one scan hop's hold by 0.448 ps and flat timing misses by 2.0 ps.
+* ``eco_e4.rst``: revision B's patch derived by proof at one shared net, its route attempts and its sign-off.

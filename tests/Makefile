@@ -8,9 +8,9 @@ ROOT := $(abspath ..)
 BUILD_DIR ?= $(ROOT)/build/tests
 export BUILD_DIR
 
-.PHONY: all bench queue_depth four_state four_state_forced_x eco_markers
+.PHONY: all bench queue_depth four_state four_state_forced_x eco_markers eco_proof
 
-all: bench queue_depth four_state four_state_forced_x eco_markers
+all: bench queue_depth four_state four_state_forced_x eco_markers eco_proof
 
 # ----------------------------------------------------------------------------
 # Testbench runs, as the sign-off bench check makes them
@@ -38,3 +38,9 @@ four_state_forced_x:
 # ----------------------------------------------------------------------------
 eco_markers:
 	$(ROOT)/tests/cases/eco_markers/run.sh
+
+# ----------------------------------------------------------------------------
+# The functional patch's proof engine, on written cases
+# ----------------------------------------------------------------------------
+eco_proof:
+	BUILD_DIR=$(BUILD_DIR) $(ROOT)/tests/cases/eco_proof/run.sh

@@ -2,17 +2,16 @@
 # eco_patch.py : functional patch of a routed database from two netlists
 # ============================================================================
 
-import gzip
-import hashlib
+import itertools
 import json
 import os
-import random
 import re
 import subprocess
 import sys
 
 import odb
 
+from eco_proof import Aig, Cones, read_functions
 from flowdb import Stage, fail, plain, split_tcl_list
 
 sys.setrecursionlimit(100000)
@@ -22,6 +21,10 @@ sys.setrecursionlimit(100000)
 # Netlists
 # ----------------------------------------------------------------------------
 def read_netlist(verilog, json_path):
+    return read_netlist_module(verilog, json_path)
+
+
+def read_netlist_module(verilog, json_path):
     subprocess.run(["yosys", "-q", "-p", f"read_verilog {verilog}; write_json {json_path}"], check=True)
     with open(json_path) as channel:
         modules = json.load(channel)["modules"]
@@ -60,45 +63,27 @@ class Netlist:
             self.kinds[name] = master_kind(master)
             directions = {m.getName(): m.getIoType() for m in master.getMTerms()}
             self.directions[name] = directions
-            for pin, bits in cell["connections"].items():
+            for pin, bit in self.pin_bits(name):
                 if directions.get(pin) == "OUTPUT":
-                    for bit in bits:
-                        self.drivers[bit] = ("cell", name, pin)
-        self.memo = {}
+                    self.drivers[bit] = ("cell", name, pin)
+
+    # A bus pin of a macro connects one bit a terminal, named pin[index]
+    # with the least significant bit first, as the views name them.
+    def pin_bits(self, name):
+        for pin, bits in self.cells[name]["connections"].items():
+            if len(bits) == 1:
+                yield pin, bits[0]
+            else:
+                for index, bit in enumerate(bits):
+                    yield f"{pin}[{index}]", bit
 
     def inputs(self, name):
-        cell = self.cells[name]
-        return sorted((pin, bits[0]) for pin, bits in cell["connections"].items()
+        return sorted((pin, bit) for pin, bit in self.pin_bits(name)
                       if self.directions[name].get(pin) == "INPUT")
 
     def output_pins(self, name):
-        cell = self.cells[name]
-        return sorted((pin, bits[0]) for pin, bits in cell["connections"].items()
+        return sorted((pin, bit) for pin, bit in self.pin_bits(name)
                       if self.directions[name].get(pin) == "OUTPUT")
-
-    # A bit's signature names its combinational cone by the cell types and
-    # pins on the way and by the sources at its leaves: registers and macros
-    # by instance and pin, ports by name.
-    def signature(self, bit):
-        if bit in self.memo:
-            return self.memo[bit]
-        if isinstance(bit, str):
-            text = "const:" + bit
-        else:
-            driver = self.drivers.get(bit)
-            if driver is None:
-                text = f"undriven:{bit}"
-            elif driver[0] == "port":
-                text = "port:" + driver[1]
-            elif self.kinds[driver[1]] != "logic":
-                text = f"source:{driver[1]}/{driver[2]}"
-            else:
-                name = driver[1]
-                parts = [self.cells[name]["type"], driver[2]]
-                parts += [f"{pin}={self.signature(b)}" for pin, b in self.inputs(name)]
-                text = "gate:" + hashlib.sha1("|".join(parts).encode()).hexdigest()
-        self.memo[bit] = text
-        return text
 
     def endpoints(self):
         points = {}
@@ -113,86 +98,211 @@ class Netlist:
 
 
 # ----------------------------------------------------------------------------
-# Simulation
+# The patch, planned on the two netlists
 # ----------------------------------------------------------------------------
-# Cones are matched by function, since synthesis of the revised RTL
-# restructures logic far from the change. Every source (port, register or
-# macro pin) takes the same random words in both netlists, by name.
-PATTERNS = 8192
+# Every next state of a register, every macro input and every output port
+# of the base netlist is compared with the revised netlist's by proof (see
+# eco_proof.py), registers and macro outputs being free variables of both.
+# Those that differ are the changed endpoints. The patch is then looked for
+# where the endpoints share their cause: a base net b that, driven instead
+# by a net r of the revised netlist, makes every endpoint equal. Candidates
+# pair a changed revised net r with a base net b equal to r when the new
+# registers hold their reset-neutral value (the value for which revision B
+# behaves as the base); patterns from counterexamples make the rare
+# conditions of the change visible to the simulation that finds them, and
+# each candidate is judged by proof over all endpoints. The endpoints that
+# no such substitution mends take their revised cone whole.
+SIM_WIDTH = 2048
 
-
-def read_functions(liberty_files, types):
-    functions = {}
-    for path in liberty_files:
-        opener = gzip.open if path.endswith(".gz") else open
-        with opener(path, "rt") as channel:
-            text = channel.read()
-        for match in re.finditer(r"\n\s*cell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)", text):
-            name = match.group(1)
-            if name not in types or name in functions:
-                continue
-            end = text.find("\n  cell (", match.end())
-            body = text[match.end():end if end > 0 else len(text)]
-            pins = {}
-            for pin in re.finditer(r"pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body):
-                following = body[pin.end():]
-                nxt = re.search(r"\n\s*pin\s*\(", following)
-                block_text = following[:nxt.start() if nxt else len(following)]
-                function = re.search(r"\n\s*function\s*:\s*\"([^\"]*)\"", block_text)
-                if function:
-                    pins[pin.group(1)] = function.group(1)
-            functions[name] = pins
-    return functions
-
-
-def compile_function(text):
-    expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
-    return compile(expression, text, "eval")
-
-
-class Simulator:
-    def __init__(self, netlist, functions):
-        self.netlist = netlist
-        self.functions = functions
-        self.compiled = {}
-        self.values = {}
-        self.mask = (1 << PATTERNS) - 1
-
-    def source(self, label):
-        generator = random.Random(hashlib.sha1(label.encode()).hexdigest())
-        return generator.getrandbits(PATTERNS)
-
-    def value(self, bit):
-        if bit in self.values:
-            return self.values[bit]
-        netlist = self.netlist
-        if isinstance(bit, str):
-            result = self.mask if bit == "1" else 0
-        else:
-            driver = netlist.drivers.get(bit)
-            if driver is None:
-                result = self.source(f"undriven:{bit}")
-            elif driver[0] == "port":
-                result = self.source("port:" + driver[1])
-            elif netlist.kinds[driver[1]] != "logic":
-                result = self.source(f"source:{driver[1]}/{driver[2]}")
-            else:
-                name = driver[1]
-                kind = netlist.cells[name]["type"]
-                text = self.functions.get(kind, {}).get(driver[2])
-                if text is None:
-                    fail(f"no function for {kind} pin {driver[2]}")
-                if text not in self.compiled:
-                    self.compiled[text] = compile_function(text)
-                inputs = {pin: self.value(b) for pin, b in netlist.inputs(name)}
-                result = eval(self.compiled[text], {}, inputs) & self.mask
-        self.values[bit] = result
-        return result
+# A new flop drives its successor's scan input through the flow's own hold
+# buffers: without them the hop missed hold by 8.35 ps at FF (run E4).
+SCAN_HOLD_BUFFERS = 2
+HOLD_BUFFER = "BUFx2_ASAP7_75t_R"
+CEX_PATTERNS = 48
+CANDIDATES_PER_ROUND = 12
+SUBSTITUTION_ROUNDS = 6
 
 
 def function_of(master_name):
     match = re.match(r"^(.*?)x(p?\d)", master_name)
     return match.group(1) if match else master_name
+
+
+def fanin_bits(netlist, bit, stop=None):
+    """Logic-driven bits in the combinational cone of a bit."""
+    seen = set()
+    stack = [bit]
+    while stack:
+        current = stack.pop()
+        if isinstance(current, str) or current in seen:
+            continue
+        driver = netlist.drivers.get(current)
+        if driver is None or driver[0] == "port" or netlist.kinds[driver[1]] != "logic":
+            continue
+        seen.add(current)
+        if stop is not None and current in stop:
+            continue
+        stack.extend(b for _, b in netlist.inputs(driver[1]))
+    return seen
+
+
+def fanout_bits(netlist, bits):
+    """Logic-driven bits in the combinational fan-out of some bits, the bits
+    included."""
+    loads = {}
+    for name, cell in netlist.cells.items():
+        if netlist.kinds[name] != "logic":
+            continue
+        outputs = [b for _, b in netlist.output_pins(name)]
+        for _, bit in netlist.inputs(name):
+            loads.setdefault(bit, []).extend(outputs)
+    seen = set()
+    stack = list(bits)
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        stack.extend(loads.get(current, []))
+    return seen
+
+
+class Plan:
+    def __init__(self, base, revised, functions, work, available, note):
+        self.base = base
+        self.revised = revised
+        self.functions = functions
+        self.work = work
+        self.note = note
+        aig = self.aig = Aig()
+        self.base_cones = Cones(aig, base, functions, "base")
+        self.revised_cones = Cones(aig, revised, functions, "revised")
+        self.base_points = base.endpoints()
+        self.revised_points = revised.endpoints()
+        self.keys = sorted(k for k in self.revised_points if k in self.base_points)
+        self.revised_lits = {k: self.revised_cones.lit(self.revised_points[k]) for k in self.keys}
+
+        self.new_cells = [n for n in sorted(revised.cells) if n not in base.cells and revised.kinds[n] != "logic"]
+        lost = [n for n in sorted(base.cells) if n not in revised.cells and base.kinds[n] != "logic"]
+        if lost:
+            fail(f"registers or macros missing from the revised netlist: {lost}")
+        for name in self.new_cells:
+            if not revised.cells[name]["type"].startswith("DFF"):
+                fail(f"new cell {name} of type {revised.cells[name]['type']}: only flops can be added")
+
+        self.changed = self.differing({})
+        note(f"endpoints compared {len(self.keys)}, different by proof {len(self.changed)} "
+             f"(ABC: {self.aig.last_counts}), new registers {len(self.new_cells)}")
+        for name, pin in self.changed:
+            if not name or revised.kinds[name] != "register":
+                fail(f"changed cone at {name or 'port'} {pin}: only register inputs are patched")
+
+        self.patterns = self.counterexamples()
+        self.neutral = self.neutral_values()
+        self.overrides = {}
+        self.remaining = list(self.changed)
+        self.substitute(available)
+        final = self.differing(self.overrides, self.remaining)
+        if final:
+            fail(f"the planned patch leaves {len(final)} endpoints unproven, first {final[:5]}")
+        note(f"planned patch proven equal on all {len(self.keys)} endpoints: "
+             f"{len(self.overrides)} substituted nets, {len(self.remaining)} endpoint cones")
+
+    def override_lits(self, overrides):
+        return {b: self.revised_cones.lit(r) for b, r in overrides.items()}
+
+    def differing(self, overrides, endpoint_cones=()):
+        cones = Cones(self.aig, self.base, self.functions, "base", self.override_lits(overrides))
+        whole = set(endpoint_cones)
+        pairs = []
+        for key in self.keys:
+            lit = self.revised_lits[key] if key in whole else cones.lit(self.base_points[key])
+            pairs.append((lit, self.revised_lits[key]))
+        proved = self.aig.prove_equal(pairs, work=self.work)
+        return [k for k, p in zip(self.keys, proved) if not p]
+
+    def counterexamples(self):
+        patterns = []
+        asked = set()
+        for key in self.changed:
+            miter = self.aig.XOR(self.base_cones.lit(self.base_points[key]), self.revised_lits[key])
+            if miter in asked:
+                continue
+            asked.add(miter)
+            pattern = self.aig.counterexample(miter, work=self.work)
+            if pattern is not None:
+                patterns.append(pattern)
+            if len(patterns) >= CEX_PATTERNS:
+                break
+        self.note(f"counterexample patterns {len(patterns)}")
+        return patterns
+
+    # The new registers' outputs at which every changed endpoint of the
+    # revised netlist equals the base's, by simulation with the patterns.
+    def neutral_values(self):
+        labels = [f"source:{n}/{p}" for n in self.new_cells for p, _ in self.revised.output_pins(n)]
+        best = None
+        for combo in itertools.product((0, 1), repeat=len(labels)):
+            values = dict(zip(labels, combo))
+            memo = {}
+            lits = [self.aig.compose(self.revised_lits[k], values, memo) for k in self.changed]
+            value = self.aig.simulate(SIM_WIDTH, self.patterns)
+            same = sum(value(lit) == value(self.base_cones.lit(self.base_points[k]))
+                       for k, lit in zip(self.changed, lits))
+            if best is None or same > best[0]:
+                best = (same, values)
+        self.note(f"neutral values of the new registers' outputs {best[1]}: "
+                  f"{best[0]} of {len(self.changed)} changed endpoints equal the base")
+        return best[1]
+
+    def substitute(self, available):
+        base, revised, aig = self.base, self.revised, self.aig
+        base_bits = [(name, pin, bit) for name in base.cells if base.kinds[name] == "logic"
+                     for pin, bit in base.output_pins(name) if available(name, pin, base.cells[name]["type"])]
+        base_lits = {bit: self.base_cones.lit(bit) for _, _, bit in base_bits}
+        for _ in range(SUBSTITUTION_ROUNDS):
+            if not self.remaining:
+                return
+            counts = {}
+            for key in self.remaining:
+                for bit in fanin_bits(revised, self.revised_points[key]):
+                    counts[bit] = counts.get(bit, 0) + 1
+            memo = {}
+            lits = {bit: self.revised_cones.lit(bit) for bit in counts}
+            cofactors = {bit: aig.compose(lits[bit], self.neutral, memo) for bit in counts}
+            value = aig.simulate(SIM_WIDTH + len(self.patterns), self.patterns)
+            mask = (1 << (SIM_WIDTH + len(self.patterns))) - 1
+            by_value = {}
+            for name, pin, bit in base_bits:
+                word = value(base_lits[bit])
+                if word not in (0, mask) and bit not in self.overrides:
+                    by_value.setdefault(word, []).append(bit)
+            candidates = []
+            for bit in sorted(counts, key=lambda b: (-counts[b], str(b))):
+                if value(lits[bit]) == value(cofactors[bit]):
+                    continue
+                for base_bit in by_value.get(value(cofactors[bit]), []):
+                    candidates.append((counts[bit], bit, base_bit))
+            best = None
+            for count, bit, base_bit in candidates[:CANDIDATES_PER_ROUND]:
+                trial = dict(self.overrides)
+                trial[base_bit] = bit
+                left = self.differing(trial)
+                if set(left) - set(self.remaining):
+                    continue
+                gain = len(self.remaining) - len(left)
+                if gain > 0 and (best is None or gain > best[0]):
+                    best = (gain, base_bit, bit, left)
+                if not left:
+                    break
+            if best is None:
+                break
+            gain, base_bit, bit, left = best
+            self.overrides[base_bit] = bit
+            self.remaining = left
+            self.note(f"substitution: base net of {base.drivers[base_bit][1]}/{base.drivers[base_bit][2]} "
+                      f"driven by revised {revised.drivers[bit][1]}/{revised.drivers[bit][2]} "
+                      f"({revised.cells[revised.drivers[bit][1]]['type']}): mends {gain}, {len(left)} left")
 
 
 # ----------------------------------------------------------------------------
@@ -231,40 +341,13 @@ def patch(stage, base_verilog, eco_verilog, out_odb, reports):
     log = []
 
     def note(text):
-        print(text)
+        print(text, flush=True)
         log.append(text)
 
     base = Netlist(read_netlist(base_verilog, os.path.join(reports, "eco_base.json")), db)
     revised = Netlist(read_netlist(eco_verilog, os.path.join(reports, "eco_revised.json")), db)
-
-    # ------------------------------------------------------------------------
-    # Changed and new registers
-    # ------------------------------------------------------------------------
     types = {c["type"] for c in list(base.cells.values()) + list(revised.cells.values())}
     functions = read_functions(split_tcl_list(stage.tcl("set liberty(SS)")), types)
-    base_sim = Simulator(base, functions)
-    revised_sim = Simulator(revised, functions)
-    base_points = base.endpoints()
-    revised_points = revised.endpoints()
-    changed = []
-    for key, bit in sorted(revised_points.items()):
-        if key not in base_points:
-            continue
-        if revised.signature(bit) == base.signature(base_points[key]):
-            continue
-        if revised_sim.value(bit) != base_sim.value(base_points[key]):
-            changed.append(key)
-    new_cells = [n for n in sorted(revised.cells) if n not in base.cells and revised.kinds[n] != "logic"]
-    lost = [n for n in sorted(base.cells) if n not in revised.cells and base.kinds[n] != "logic"]
-    if lost:
-        fail(f"registers or macros missing from the revised netlist: {lost}")
-    for name, pin in changed:
-        if not name or revised.kinds[name] != "register" or pin != "D" or not revised.cells[name]["type"].startswith("DFF"):
-            fail(f"changed cone at {name or 'port'} {pin}: only flop D cones are patched")
-    for name in new_cells:
-        if not revised.cells[name]["type"].startswith("DFF"):
-            fail(f"new cell {name} of type {revised.cells[name]['type']}: only flops can be added")
-    note(f"changed registers {len(changed)}, new registers {len(new_cells)}")
 
     # Names in the database keep the netlist's escapes before brackets.
     by_name = {plain(inst.getName()): inst for inst in block.getInsts()}
@@ -272,28 +355,21 @@ def patch(stage, base_verilog, eco_verilog, out_odb, reports):
     def find_inst(name):
         return by_name.get(plain(name))
 
-    # ------------------------------------------------------------------------
-    # Nets of the base revision in the database
-    # ------------------------------------------------------------------------
-    # A base gate is found in the database by its instance name and kept only
-    # if its function survived repair (resizing and Vt swaps keep it).
-    base_nodes = {}
-    base_values = {}
-    for name in base.cells:
-        if base.kinds[name] != "logic":
-            continue
-        for pin, bit in base.output_pins(name):
-            base_nodes.setdefault(base.signature(bit), (name, pin, base.cells[name]["type"]))
-            word = base_sim.value(bit)
-            if word not in (0, base_sim.mask):
-                base_values.setdefault(word, []).append((name, pin, base.cells[name]["type"]))
-
+    # A base gate is found in the database by its instance name and serves
+    # only if its function survived repair (resizing and Vt swaps keep it).
     def database_node(name, pin, master_name):
         inst = find_inst(name)
         if inst is None or function_of(inst.getMaster().getName()) != function_of(master_name):
             return None
         iterm = inst.findITerm(pin)
         return iterm.getNet() if iterm is not None else None
+
+    work = os.path.join(reports, "eco_proof")
+    plan = Plan(base, revised, functions, work, lambda *node: database_node(*node) is not None, note)
+    aig = plan.aig
+    changed = plan.changed
+    new_cells = plan.new_cells
+    revised_points = plan.revised_points
 
     def port_net(label):
         bterm = block.findBTerm(label)
@@ -342,17 +418,20 @@ def patch(stage, base_verilog, eco_verilog, out_odb, reports):
 
     tie_nets = {}
 
+    def tie_net(value):
+        if value not in tie_nets:
+            master = db.findMaster("TIEHIx1_ASAP7_75t_L" if value else "TIELOx1_ASAP7_75t_L")
+            tie = odb.dbInst_create(block, master, new_name("tie"))
+            net = create_net(tie.getName() + "_out")
+            signal_iterms(tie, True)[0].connect(net)
+            added.append(tie)
+            tie_nets[value] = net
+        return tie_nets[value]
+
     def source_net(bit):
         driver = revised.drivers.get(bit)
         if isinstance(bit, str):
-            if bit not in tie_nets:
-                master = db.findMaster("TIEHIx1_ASAP7_75t_L" if bit == "1" else "TIELOx1_ASAP7_75t_L")
-                tie = odb.dbInst_create(block, master, new_name("tie"))
-                net = create_net(tie.getName() + "_out")
-                signal_iterms(tie, True)[0].connect(net)
-                added.append(tie)
-                tie_nets[bit] = net
-            return tie_nets[bit]
+            return tie_net(1 if bit == "1" else 0)
         if driver[0] == "port":
             return port_net(driver[1])
         inst = find_inst(driver[1])
@@ -364,51 +443,128 @@ def patch(stage, base_verilog, eco_verilog, out_odb, reports):
         return iterm.getNet()
 
     # ------------------------------------------------------------------------
-    # Cone copy
+    # Base nets that the patch may read, by their function after the patch
     # ------------------------------------------------------------------------
+    # A substituted net's loads read the revised function; its old driver
+    # keeps its function on a net of its own. A cone built for a substitution
+    # reads no net in the substituted net's fan-out, so that no loop forms;
+    # the new flops' inputs and whole endpoint cones may.
+    overrides = plan.overrides
+    patched = Cones(aig, base, functions, "base", plan.override_lits(overrides))
+    downstream = fanout_bits(base, list(overrides))
+    base_nodes = {}
+    for name in base.cells:
+        if base.kinds[name] != "logic":
+            continue
+        for pin, bit in base.output_pins(name):
+            node = (name, pin, base.cells[name]["type"])
+            if database_node(*node) is None or bit in overrides:
+                continue
+            base_nodes.setdefault(patched.lit(bit), []).append((bit in downstream, node))
+    original = {}
+    for bit in overrides:
+        original[plan.base_cones.lit(bit)] = bit
+
+    needed = set()
+    for bit in list(overrides.values()) + [revised_points[(n, "D")] for n in new_cells] + \
+            [revised_points[k] for k in plan.remaining]:
+        needed |= fanin_bits(revised, bit)
+    revised_lits = {bit: plan.revised_cones.lit(bit) for bit in needed}
+    value = aig.simulate(SIM_WIDTH + len(plan.patterns), plan.patterns)
+    by_value = {}
+    for lit, nodes in base_nodes.items():
+        by_value.setdefault(value(lit), []).append(lit)
+
     copied = {}
     reused = set()
+    original_nets = {}
+    proofs = [0, 0]
 
-    def net_for(bit):
-        signature = revised.signature(bit)
+    def reusable(lit, avoid_downstream):
+        if lit in original:
+            return original_nets.get(original[lit])
+        for candidate in [lit] + [c for c in by_value.get(value(lit), []) if c != lit]:
+            nodes = [node for down, node in base_nodes.get(candidate, []) if not (avoid_downstream and down)]
+            if not nodes:
+                continue
+            if candidate != lit:
+                proofs[0] += 1
+                if not aig.prove_equal([(candidate, lit)], work=work)[0]:
+                    continue
+                proofs[1] += 1
+            reused.add(nodes[0][0])
+            return database_node(*nodes[0])
+        return None
+
+    def net_for(bit, avoid_downstream):
         driver = revised.drivers.get(bit)
         if isinstance(bit, str) or driver is None or driver[0] == "port" or revised.kinds[driver[1]] != "logic":
             return source_net(bit)
-        # A gate of the same structure first, else one of the same
-        # simulated function; constant words never match, because a wide
-        # compare reads as constant under random patterns.
-        candidates = [base_nodes[signature]] if signature in base_nodes else []
-        candidates += base_values.get(revised_sim.value(bit), [])
-        for node in candidates:
-            net = database_node(*node)
-            if net is not None:
-                reused.add(node[0])
-                return net
+        lit = revised_lits[bit] if bit in revised_lits else plan.revised_cones.lit(bit)
+        if lit in (0, 1):
+            return tie_net(lit)
+        net = reusable(lit, avoid_downstream)
+        if net is not None:
+            return net
         # A buffer of the revised netlist is not copied: its input net serves.
         name = driver[1]
         if revised.cells[name]["type"].startswith("BUF") and len(revised.inputs(name)) == 1:
-            return net_for(revised.inputs(name)[0][1])
-        if name not in copied:
+            return net_for(revised.inputs(name)[0][1], avoid_downstream)
+        key = (name, avoid_downstream)
+        if key not in copied:
             master = db.findMaster(revised.cells[name]["type"])
             inst = odb.dbInst_create(block, master, new_name("cell"))
-            copied[name] = inst
+            copied[key] = inst
             added.append(inst)
             for pin, out_bit in revised.output_pins(name):
                 inst.findITerm(pin).connect(create_net(inst.getName() + "_" + pin.lower()))
             for pin, in_bit in revised.inputs(name):
-                inst.findITerm(pin).connect(net_for(in_bit))
-        return copied[name].findITerm(driver[2]).getNet()
+                inst.findITerm(pin).connect(net_for(in_bit, avoid_downstream))
+        return copied[key].findITerm(driver[2]).getNet()
 
+    # ------------------------------------------------------------------------
+    # Substitutions
+    # ------------------------------------------------------------------------
     old_nets = []
-    targets = [(n, "D") for n in new_cells] + changed
+    substituted = []
+    for base_bit, revised_bit in sorted(overrides.items(), key=lambda item: str(item[0])):
+        _, name, pin = base.drivers[base_bit]
+        inst = find_inst(name)
+        iterm = inst.findITerm(pin)
+        root = iterm.getNet()
+        keep = create_net(f"eco_{plain(name)}_{pin}_base".replace(".", "_").replace("$", "_"))
+        iterm.disconnect()
+        iterm.connect(keep)
+        original_nets[base_bit] = keep
+        old_nets.append(keep)
+        net = net_for(revised_bit, True)
+        driver = driver_iterm(net)
+        if driver is not None and driver.getInst().getName() in {i.getName() for i in added} and not net_loads(net) and not net.getBTerms():
+            driver.disconnect()
+            odb.dbNet_destroy(net)
+            driver.connect(root)
+        else:
+            buffer = odb.dbInst_create(block, db.findMaster("BUFx4_ASAP7_75t_R"), new_name("buf"))
+            added.append(buffer)
+            signal_iterms(buffer, False)[0].connect(net)
+            signal_iterms(buffer, True)[0].connect(root)
+        substituted.append((root.getName(), name, pin))
+        note(f"substituted net {root.getName()}: driven by the revised function, "
+             f"its base driver {name}/{pin} kept on {keep.getName()}")
+
+    # ------------------------------------------------------------------------
+    # New flops' inputs and whole endpoint cones
+    # ------------------------------------------------------------------------
+    targets = [(n, "D") for n in new_cells] + list(plan.remaining)
     for name, pin in targets:
-        net = net_for(revised_points[(name, pin)])
+        net = net_for(revised_points[(name, pin)], False)
         iterm = find_inst(name).findITerm(pin)
         if iterm.getNet() is not None:
             old_nets.append(iterm.getNet())
             iterm.disconnect()
         iterm.connect(net)
-    note(f"cone cells copied {len(copied)}, base gates reused at the leaves {len(reused)}")
+    note(f"cells copied {len(copied)}, base gates reused {len(reused)} "
+         f"({proofs[1]} of {proofs[0]} matches by simulation proven)")
 
     # ------------------------------------------------------------------------
     # Clock and scan enable of the new flops
@@ -527,7 +683,18 @@ def patch(stage, base_verilog, eco_verilog, out_odb, reports):
             flop.findITerm("SE").connect(previous.findITerm("SE").getNet() or scan_enable)
             successor_si.disconnect()
             flop.findITerm("SI").connect(link)
-            successor_si.connect(flop.findITerm("QN").getNet())
+            hop = flop.findITerm("QN").getNet()
+            for _ in range(SCAN_HOLD_BUFFERS):
+                buffer = odb.dbInst_create(block, db.findMaster(HOLD_BUFFER), new_name("hold"))
+                signal_iterms(buffer, False)[0].connect(hop)
+                hop = create_net(buffer.getName() + "_y")
+                signal_iterms(buffer, True)[0].connect(hop)
+                buffer.setLocation(*successor.getLocation())
+                buffer.setPlacementStatus("PLACED")
+                if group is not None:
+                    group.addInst(buffer)
+                added.append(buffer)
+            successor_si.connect(hop)
             inserted.append((previous.getName(), name, successor.getName()))
             note(f"scan {name}: between {previous.getName()} and {successor.getName()}")
             break
@@ -596,7 +763,48 @@ def patch(stage, base_verilog, eco_verilog, out_odb, reports):
         channel.write("\n".join(sorted(touched)) + "\n")
     with open(os.path.join(reports, "eco_scan_chains.rpt"), "w") as channel:
         channel.write(chain_report(block, scan_prefix))
+    verify(stage, eco_verilog, reports, note)
+    with open(os.path.join(reports, "eco_patch.rpt"), "a") as channel:
+        channel.write(log[-1] + "\n")
     stage.write(out_odb)
+
+
+# ----------------------------------------------------------------------------
+# The patched database against the revised netlist
+# ----------------------------------------------------------------------------
+# The database's own netlist (clock tree, buffers and scan included) is
+# compared with the revised netlist on every endpoint that both have, by
+# proof as the plan was. The scan chains are the layout's own: flop inputs
+# SI and SE are not compared, nor the scan_out ports, which the chains
+# drive and the synthesized netlist ties low; the chain report lists the
+# chains. A difference or an undecided pair fails the step.
+def verify(stage, revised_verilog, reports, note=print):
+    os.makedirs(reports, exist_ok=True)
+    path = os.path.join(reports, "eco_patched.v")
+    stage.tcl(f"write_verilog {path}")
+    module = read_netlist_module(path, os.path.join(reports, "eco_patched.json"))
+    module["cells"] = {plain(name): cell for name, cell in module["cells"].items()}
+    patched = Netlist(module, stage.db)
+    revised = Netlist(read_netlist(revised_verilog, os.path.join(reports, "eco_revised.json")), stage.db)
+    types = {c["type"] for c in list(patched.cells.values()) + list(revised.cells.values())}
+    functions = read_functions(split_tcl_list(stage.tcl("set liberty(SS)")), types)
+    aig = Aig()
+    patched_cones = Cones(aig, patched, functions, "patched")
+    revised_cones = Cones(aig, revised, functions, "revised")
+    patched_points = patched.endpoints()
+    revised_points = revised.endpoints()
+    keys = sorted(k for k in revised_points if k in patched_points and k[1] not in ("SI", "SE")
+                  and not (k[0] == "" and k[1].startswith("scan_out")))
+    missing = sorted(k for k in revised_points if k not in patched_points)
+    if missing:
+        fail(f"endpoints of the revised netlist missing from the database: {len(missing)}, first {missing[:5]}")
+    proved = aig.prove_equal([(patched_cones.lit(patched_points[k]), revised_cones.lit(revised_points[k]))
+                              for k in keys], work=os.path.join(reports, "eco_proof"))
+    differ = [k for k, p in zip(keys, proved) if not p]
+    note(f"database against the revised netlist: {len(keys)} endpoints, {len(differ)} not proven equal "
+         f"(ABC: {aig.last_counts})")
+    if differ:
+        fail(f"the patched database differs from the revised netlist at {len(differ)} endpoints, first {differ[:5]}")
 
 
 # Chain order from each scan_in port, through buffers, to scan_out
@@ -700,6 +908,8 @@ def compare(base_odb, new_odb, report):
 if __name__ == "__main__":
     if sys.argv[1] == "compare":
         compare(sys.argv[2], sys.argv[3], sys.argv[4])
+    elif sys.argv[1] == "verify":
+        verify(Stage(sys.argv[2]), sys.argv[3], sys.argv[4])
     elif sys.argv[1] == "chains":
         chains = Stage(sys.argv[2])
         with open(sys.argv[3], "w") as channel:

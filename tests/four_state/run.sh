@@ -32,7 +32,9 @@ if [ $forced_x -eq 1 ]; then
   expect=FAIL
 fi
 
-rtl=$(python3 -c "import json; print(' '.join(json.load(open('designs/msix_top.json'))['files']))") || exit 2
+# Revision B names its patched copy's design file in FOUR_STATE_DESIGN
+design=${FOUR_STATE_DESIGN:-designs/msix_top.json}
+rtl=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design") || exit 2
 iverilog -g2012 -o "$build/sim.vvp" -s four_state_tb $rtl rtl/macros/*.v tests/models/ICGx2_ASAP7_75t_R.v \
          "$bench" > "$build/build.log" 2>&1 || { cat "$build/build.log"; echo "build failed"; exit 1; }
 vvp -n "$build/sim.vvp" > "$build/sim.log" 2>&1

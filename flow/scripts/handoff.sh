@@ -1,0 +1,89 @@
+#!/bin/bash
+# ============================================================================
+# handoff.sh : collect the hand-off views of both revisions
+# ============================================================================
+
+set -euo pipefail
+export LC_ALL=C
+
+if [ $# -ne 2 ]; then
+  echo "usage: $0 BUILD_DIR HANDOFF_DIR"
+  exit 2
+fi
+build=$1
+out=$2
+corners="SS TT FF"
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+# Each line gives a revision and level, then the folders that hold its
+# database and GDS, its LEF, Liberty and SDC, and its netlist and SPEF. The
+# front end is the same in both revisions. Revision B's top is the base top's
+# layout streamed with revision B's bank, with timing views of its own.
+sources="
+base msix_bank     $build/msix_bank      $build/msix_bank/views      $build/msix_bank/views
+base msix_frontend $build/msix_frontend  $build/msix_frontend/views  $build/msix_frontend/views
+base msix_top      $build/msix_top       $build/msix_top/views       $build/msix_top/views
+eco  msix_bank     $build/msix_bank-eco  $build/msix_bank-eco/views  $build/msix_bank-eco/views
+eco  msix_frontend $build/msix_frontend  $build/msix_frontend/views  $build/msix_frontend/views
+eco  msix_top      $build/msix_top-eco   $build/msix_top-eco/views   $build/msix_top-eco
+"
+
+# Source and target of every file
+pairs=()
+while read -r revision level layout views netlist; do
+  [ -n "$revision" ] || continue
+  target=$revision/$level
+  pairs+=("$layout/6_final.odb" "$target/$level.odb")
+  pairs+=("$layout/6_final.gds" "$target/$level.gds")
+  pairs+=("$views/$level.lef" "$target/$level.lef")
+  for corner in $corners; do
+    pairs+=("$views/${level}_$corner.lib" "$target/${level}_$corner.lib")
+  done
+  pairs+=("$netlist/6_final.v" "$target/$level.v")
+
+  # The kit's extraction rules have one process corner, so every timing
+  # corner gets the same extraction under its own name.
+  for corner in $corners; do
+    pairs+=("$netlist/6_final.spef" "$target/${level}_$corner.spef")
+  done
+
+  # func.sdc and shift.sdc source common.sdc from their own folder.
+  for sdc in common func shift; do
+    pairs+=("$views/$sdc.sdc" "$target/$sdc.sdc")
+  done
+done <<< "$sources"
+
+# ----------------------------------------------------------------------------
+# Check
+# ----------------------------------------------------------------------------
+# An empty file is a write that failed, so it counts as missing.
+missing=0
+for ((i = 0; i < ${#pairs[@]}; i += 2)); do
+  if [ ! -s "${pairs[i]}" ]; then
+    echo "[ERROR] missing or empty: ${pairs[i]} (for ${pairs[i + 1]})"
+    missing=$((missing + 1))
+  fi
+done
+if [ $missing -gt 0 ]; then
+  echo "[ERROR] nothing collected, missing or empty: $missing"
+  exit 1
+fi
+
+# ----------------------------------------------------------------------------
+# Copy
+# ----------------------------------------------------------------------------
+rm -rf "$out/base" "$out/eco"
+for ((i = 0; i < ${#pairs[@]}; i += 2)); do
+  mkdir -p "$(dirname "$out/${pairs[i + 1]}")"
+  cp "${pairs[i]}" "$out/${pairs[i + 1]}"
+done
+
+# ----------------------------------------------------------------------------
+# Manifests
+# ----------------------------------------------------------------------------
+for revision in base eco; do
+  (cd "$out/$revision" && sha256sum */* > manifest.sha256)
+  echo "[INFO] $out/$revision: $(wc -l < "$out/$revision/manifest.sha256") files in manifest.sha256"
+done

@@ -13,7 +13,7 @@ It is built in ASAP7 as four bank partitions (`msix_bank`, eight SRAMs each),
 an event front end (`msix_frontend`, one two-port SRAM) and an L-shaped top
 (`msix_top`).
 
-![Routed top level, run R7](runs/images/msix_top_routed.png)
+![Routed top level, run R8](runs/images/msix_top_routed.png)
 
 ## Status
 
@@ -23,44 +23,42 @@ partition outlines are 72 x 176.54 um for the bank and 68 x 68.54 um for the
 front end, and the top is an L of 310.068 x 268.65 um with the notch corner at
 (79.11, 198.99). The netlist is not frozen yet.
 
-Run R6 rebuilt every level from synthesis; run R7 rebuilt the front end and
-the top from their clock trees after the review of run R6 (design review,
-section 4). The design as a whole is not signed off:
+Run R8 is the first `make signoff` of every level from a clean checkout
+(commit 49be197, 2 h 48 min with `make -j3`). The design as a whole is not
+signed off:
 
-- The bank partition is signed off: SIGNOFF PASS, the outline goal included
-  (run R6).
-- The front end is signed off: SIGNOFF PASS, the outline goal included (run
-  R7). Its clock-gate enable miss of run R6 is gone with the leaf balance to
-  the registers' mean arrival.
-- The top passes every check of the sign-off command but the IR drop, which
-  is a tool item (run R7): setup +43.7 ps, hold +5.8 ps at FF, DRC (on 173 of
-  864 windows), LVS, equivalence and levels pass. The command's IR-drop
-  analysis of the top cannot serve a hierarchy: it draws each partition's
-  whole power from one node of its supply pin, and reads 5.3% there (tried
-  again with signoff 1.6d in run R7). The project's own check, `make top-ir`,
-  stands in for it: it solves the top's share as the specification splits
-  it, 0.78% against 1.5% (run R7).
-- Flat timing across the hierarchy passes on run R7's final netlists: skew
-  between partitions 15.5 ps at SS against 30, setup +5.5 ps, hold +4.1 ps.
+- The bank partition is signed off: SIGNOFF PASS, the outline goal included.
+  Its routed database is the same file as run R6's, bit for bit.
+- The front end is signed off: SIGNOFF PASS, the outline goal included; its
+  final netlist is run R7's.
+- The top fails on one scan hop's hold, by 0.448 ps at FF
+  (u_error_counters into a gated register of u_completion), and its IR
+  drop is a tool item; setup (+34.5 ps), DRC (on 173 of 864 windows), LVS,
+  equivalence and levels pass. The command's IR-drop analysis of the top
+  cannot serve a hierarchy: it draws each partition's whole power from one
+  node of its supply pin, and reads 5.3% there (tried again with signoff
+  1.6d in run R8). The project's own check, `make top-ir`, stands in for it:
+  it solves the top's share as the specification splits it, 0.78% against
+  1.5%.
+- Flat timing misses: setup by 2.0 ps at SS from evt_function[101] into
+  the front end, and hold by 0.4 ps at FF on the top's scan hop. The skew
+  between partitions is 28.4 ps at SS against 30.
 - The scan flush, the targets, the top's IR share and the four-state run
-  pass on run R7's final databases.
-- Run R7 was built stage by stage through make, not in one `make signoff`
-  from a clean checkout, and the top was built from its tree against the
-  front end's first route of the run (runs/route_r7.rst).
+  pass on run R8's final databases.
 - The post-route ECO stage judges its route by the router markers that the
   starting database does not have and drops a repair that does not route
-  clean; its route of changed nets has not yet come clean on any trial, and
-  no repair of run R7 needed it.
+  clean. In run R8 its hold repair of the top reported the scan hop mended
+  without a change, so the stage kept the routed database.
 - Revision B (the ECO of requirements section 7) is specified, modelled and
-  tested in RTL on both revisions (runs/eco_e1.rst). Its script on the routed
-  bank database makes the functional patch (213 cells added, 203 removed,
-  none moved). The route of the changed nets alone did not come clean in
-  three attempts; routed whole (`make eco-layout`), revision B's bank passes
-  routing, DRC, LVS, IR and its 300-cell goal, but it is not equivalent to
-  revision B's netlist (834 registers differ: the patch found its changed
-  registers by random simulation and missed most PBA bits) and misses
-  timing, since no repair follows the patch (runs/eco_e3.rst). Revision B is
-  not signed off.
+  tested in RTL on both revisions (runs/eco_e1.rst). Its patch on the routed
+  bank is now derived by proof: 1,028 register inputs differ, all mended by
+  driving one decide-stage net with the revised function, 15 cells added
+  and one removed, and the patched database proven equal to revision B's
+  netlist (runs/eco_e4.rst). The route of the changed nets alone did not come
+  clean in three more ways; routed whole, revision B's bank passes
+  equivalence, gate-level simulation, routing, DRC, LVS, the frozen items and
+  its 300-cell goal (15), but misses setup by 5.5 ps and slew on eight pins,
+  because every wire is new. Revision B is not signed off.
 
 Every open item stands in `signoff/pending` with its figure.
 
@@ -71,10 +69,10 @@ Figures that rest on the SRAMs' typical-only Liberty are estimates.
 
 | Target | Goal | Result | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.111 ns | bank +1.8 ps (R6); front end +8.6 ps (R7); top +43.7 ps (R7); every level signed off on slack (sign-off command) | R6, 25f781d; R7, 07aa88d |
-| Hold in both modes | met at FF | bank +3.9 ps (R6); front end +3.5 ps (R7); top +5.8 ps at FF (R7) (sign-off command); the top's tree took 2,331 hold buffers | R6, 25f781d; R7, 07aa88d |
-| Flat timing across the hierarchy, final netlists | setup and hold met; 30 ps of skew between partitions | FLAT TIMING PASS in func and shift at SS and FF: skew between the partitions' boundary registers 15.5 ps at SS, setup +5.5 ps, hold +4.1 ps at FF | R7, 07aa88d (`make flat-timing FLAT_STAGE=6_final`) |
-| Scan chains | at most about 1,200 flops, within one partition and domain | 24 chains, 21,209 flops, all shift on the final netlists (SCAN PASS) | R7, 07aa88d (`make scan SCAN_STAGE=6_final`) |
+| Core clock at SS, 0.63 V, 100 C | 1.111 ns | bank +1.8 ps, front end +8.6 ps, top +34.5 ps (sign-off command) | R8, 49be197 |
+| Hold in both modes | met at FF | bank +3.9 ps, front end +3.5 ps; top -0.448 ps at FF on one scan hop, not met (sign-off command) | R8, 49be197 |
+| Flat timing across the hierarchy, final netlists | setup and hold met; 30 ps of skew between partitions | FLAT TIMING FAIL: setup -2.0 ps at SS (evt_function[101] into the front end), hold -0.4 ps at FF (the top's scan hop); skew between the partitions' boundary registers 28.4 ps at SS | R8, 49be197 (`make signoff`) |
+| Scan chains | at most about 1,200 flops, within one partition and domain | 24 chains, 21,209 flops, all shift on the final netlists (SCAN PASS) | R8, 49be197 (`make signoff`) |
 | Throughput | 1.0 message per cycle | 1.000 (`+test=workload`) | B1, 1789f51 |
 | Uncontended latency | <= 13 cycles | 10 (`+test=latency`) | B1, 1789f51 |
 | One message per cycle into one bank at depths 8 and 20 | 1.0 | 1.000 at both depths | B1, 1789f51 |
@@ -82,16 +80,16 @@ Figures that rest on the SRAMs' typical-only Liberty are estimates.
 | Coverage (bar 90%) | lines and branches, in CI | bank and front end 100%; top 99.65% lines, 99.00% branches | CI, f1c67b2 |
 | Uncertainty | 33 ps setup, 8 ps hold | in the constraints of every level and mode | early sign-off in CI |
 | Port budgets | events 600 ps, transaction layer 450 ps, ring 4 ns | in the top's constraints | early sign-off in CI |
-| SLVT share | <= 35% of cells | bank 0.0%, front end 2.1%, top 5.9%, whole block 1.0% (final databases) | R7, 07aa88d (`make targets`) |
+| SLVT share | <= 35% of cells | bank 0.0%, front end 2.1%, top 5.9%, whole block 1.0% (final databases) | R8, 49be197 (`make signoff`) |
 | Partition utilization at RTL freeze | 54% | bank 53.3%, front end 52.9% (cells after the scan swap, taps and macros over the core rows) | R6, 25f781d |
-| Outline (die area goal) | bank 12,711 um2, front end 4,661 um2, top 83,300 um2 | bank 12,710.9 (R6), front end 4,660.7 (R7), top 83,300 (R7) um2; every goal passes (sign-off command) | R6, 25f781d; R7, 07aa88d |
+| Outline (die area goal) | bank 12,711 um2, front end 4,661 um2, top 83,300 um2 | bank 12,710.9, front end 4,660.7, top 83,300 um2; every goal passes (sign-off command) | R8, 49be197 |
 | Channels between partitions | <= 10 um | 4.896, 9.648 and 4.896 um; the strip (20.3 um) holds top logic | R6, 25f781d (`make targets`) |
-| Static IR drop | 1.5% per partition, 1.5% top | bank 0.381% (R6), front end 1.235% (R7) at their M6 crossings (sign-off command); top 0.783% by `make top-ir` (the command reads 5.34% at one node of a bank's pin, a tool item); estimates on the SRAMs' given powers | R6, 25f781d; R7, 07aa88d |
-| Routing layers | partitions M1-M5, top M1-M7 | every level routed within them, no router violation | R6, R7 |
+| Static IR drop | 1.5% per partition, 1.5% top | bank 0.381%, front end 1.235% at their M6 crossings (sign-off command); top 0.783% by `make top-ir` (the command reads 5.34% at one node of a bank's pin, a tool item); estimates on the SRAMs' given powers | R8, 49be197 |
+| Routing layers | partitions M1-M5, top M1-M7 | every level routed within them, no router violation | R8, 49be197 |
 | Size (estimate) | about 110,000 cells, 33 SRAMs | 68,810 cells synthesized, 33 SRAMs; bank 13,004 at depth 20, front end 12,107, top 4,687 | R6, 25f781d |
-| Power, sustained workload | reported | bank 35.10 mW (R6), front end 10.29 mW (R7) at TT; 153.6 mW for the block (the top's run R7) (estimates on the SRAMs' given powers) | R6, 25f781d; R7, 07aa88d |
-| DRC and LVS | clean | every level clean in the sign-off command (its deck on 173 of 864 windows at the top) | R6, 25f781d; R7, 07aa88d |
-| ECO revision | one message when a replay and an event meet | specified; one message at distances 1 and 2 in every bank in the testbench; models checked; bank of revision B 13,017 cells, 4,136 flops in synthesis; in layout 213 cells added (goal 300), routed whole, DRC and LVS clean, but not equivalent (834 registers) and -504 ps of setup: not signed off | E1, 076b21e; E3, be58350 |
+| Power, sustained workload | reported | bank 35.10 mW, front end 10.29 mW at TT; 153.6 mW for the block (estimates on the SRAMs' given powers) | R8, 49be197 |
+| DRC and LVS | clean | every level clean in the sign-off command (its deck on 173 of 864 windows at the top) | R8, 49be197 |
+| ECO revision | one message when a replay and an event meet | specified; one message at distances 1 and 2 in every bank in the testbench; models checked; bank of revision B 13,017 cells, 4,136 flops in synthesis; in layout 15 cells added, one removed (goal 300), equivalent by the sign-off command, routed whole, DRC and LVS clean, but setup -5.5 ps and eight pins over slew: not signed off | E1, 076b21e; E4 |
 
 The design comes out at 63% of the cell estimate with the queue depth at 20,
 the largest accepted depth; the flops are near their estimates and the logic
@@ -139,7 +137,9 @@ sign-off of every level.
 | `make targets` | utilization, channel and SLVT targets on every level (`make targets-bad` must fail on each) |
 | `make top-ir` | the top's share of the static IR drop, from its M7 pins to the partitions' V5 vias (`make top-ir-bad` must fail) |
 | `make eco-rtl`, `make eco-synth`, `make eco-bench` | revision B's RTL (the patches of `eco/` on a copy), its synthesized bank, and its function checks |
-| `make eco-layout`, `make eco-top-layout` | revision B's bank patched on the base routed bank, routed whole, to GDS and views; the base top streamed again with it |
+| `make eco-layout`, `make eco-top-layout` | revision B's bank patched on the base routed bank, routed whole, to GDS and views; the base top streamed again with it, and its timing views written against it |
+| `make eco-checks` | the scan flush, flat timing, targets, the top's IR share and the four-state run on revision B's final databases |
+| `make handoff` | every level of both revisions built, then its database, GDS, LEF, Liberty, netlist, SPEF and SDC collected in `build/handoff/base` and `build/handoff/eco`, each with a checksum list (integration notes, section 2) |
 | `make signoff` | every level to GDS and views, the sign-off command on each, then the scan flush, flat timing, targets, the top's IR share and the four-state run |
 
 The sign-off command does not trace scan chains, time the hierarchy flat or
@@ -147,8 +147,7 @@ measure utilization, channels and the SLVT share; the project's own scripts
 above do. Its IR-drop analysis of the top puts each partition's power on one
 node (a tool item in `signoff/pending`), so `make top-ir` stands in for the
 top's share. The stage `eco` repairs the last true misses on the routed
-database. Its route of the changed nets alone has not come clean on a
-database read from disk (run R6), so it falls back to routing the whole
-block.
+database, routes the changed nets and drops a repair whose route does not
+come clean, so that sign-off sees the miss.
 
 Build outputs go to `build/`.
