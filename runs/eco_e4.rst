@@ -103,8 +103,12 @@ Five routes were tried. The first three route only the changed nets (73 to
   u_queue.u_head_gate's enable, every cell SLVT already) and eight pins
   read up to 324.6 ps of slew against 320, because the clock nets and every
   signal net took new wires.
-- The whole block along the base's guides, the clock nets that the patch
-  does not touch kept (646 of them): see section 4.
+- The whole block along the base's guides (the incremental global route's
+  for the changed nets, and guides on M1 to M3 over one global-routing
+  cell for two nets between side-by-side hold buffers, which that route
+  left without one), with the 646 clock nets that the patch does not touch
+  kept as they were: 17,210 nets in 48 minutes at twelve threads (beside
+  another twelve-thread run), 0 markers. This is revision B's route.
 
 The route of the changed nets alone therefore stays open; the last attempt
 routes every signal net again.
@@ -112,14 +116,37 @@ routes every signal net again.
 4 Sign-off
 ==========
 
-The sign-off command on the bank routed whole from a fresh global route
-(msix_bank-eco.toml, without --record) gives SIGNOFF FAIL:
+The sign-off command on revision B's bank routed along the base's guides
+gives SIGNOFF PASS (msix_bank-eco.toml, run once more with --record, which
+wrote its row in runs/signoff.csv):
 
-- Passes: equivalence, gate-level simulation, bench, mutants and coverage
-  on revision B's RTL, routing, DRC and LVS, IR drop, power, clocks, every
-  item of [frozen] (clock tree, placement, pins, pin order, ports and
-  outline, with the two new flops and the removed gate listed under
-  except), and the goal of 300 cells added and moved (15).
-- Fails: setup by 5.5 ps at SS (msg_ready into u_queue.u_head_gate.u_icg's
-  enable) and slew on eight pins at SS (worst _18312_/A1, 324.6 ps against
-  320); record, since the run did not pass.
+=========================  ===================  ===================
+Figure                     Base (run R8)        Revision B
+=========================  ===================  ===================
+Setup at SS                +1.8 ps              +4.1 ps
+Hold at FF                 +3.9 ps              +3.7 ps
+Cell area                  2,874.3 um2          2,875.9 um2
+Wire length                140,810 um           140,310 um
+Power at TT (estimate)     35.10 mW             35.10 mW
+Cells added and moved      n/a                  15 of 300
+=========================  ===================  ===================
+
+Equivalence with revision B's RTL and netlist, gate-level simulation (the
+mask test included), bench, mutants, coverage, routing, DRC, LVS, IR drop,
+clocks and every item of [frozen] pass. The [frozen] table lists the two new
+flops (new sinks of the clock tree) and the removed gate under except.
+
+The whole route from a fresh global route, before this one, passed the same
+checks but missed setup by 5.5 ps at SS (msg_ready into
+u_queue.u_head_gate.u_icg's enable, every cell SLVT already) and slew on
+eight pins at SS (worst 324.6 ps against 320), because the clock nets and
+every signal net took new wires. That run used the script before it kept
+the clock nets and the guides.
+
+5 Open
+======
+
+- A route of the changed nets alone (requirements, section 7): every signal
+  net of the bank is routed again along its guides.
+- Revision B's top and the project's own checks on revision B are in the
+  record of run R9.

@@ -19,6 +19,27 @@ msix_bank,setup_slack_ns,0.001758
 msix_bank,synth_cells,13004
 msix_bank,timed_endpoints,18050
 msix_bank,wire_length_um,140808
+msix_bank-eco,bench_cycles,4822
+msix_bank-eco,bench_max_latency_cycles,10
+msix_bank-eco,bench_messages_per_cycle,1
+msix_bank-eco,bench_mixed_messages_per_cycle,0.972
+msix_bank-eco,bench_mixed_request_share,0.028
+msix_bank-eco,bench_single_bank_messages_per_cycle,1
+msix_bank-eco,bench_workload_end_ns,4534.4
+msix_bank-eco,bench_workload_start_ns,2310.4
+msix_bank-eco,cell_area_um2,2875.95
+msix_bank-eco,core_area_um2,12652.3
+msix_bank-eco,die_area_um2,12710.9
+msix_bank-eco,eco_cells,15
+msix_bank-eco,excepted_endpoints,0
+msix_bank-eco,exceptions,2
+msix_bank-eco,hold_slack_ns,0.003652
+msix_bank-eco,period_ns,1.111
+msix_bank-eco,power_mw,35.0961
+msix_bank-eco,setup_slack_ns,0.004105
+msix_bank-eco,synth_cells,13017
+msix_bank-eco,timed_endpoints,18058
+msix_bank-eco,wire_length_um,140311
 msix_frontend,bench_cycles,4822
 msix_frontend,bench_max_latency_cycles,10
 msix_frontend,bench_messages_per_cycle,1

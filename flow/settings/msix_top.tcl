@@ -91,6 +91,18 @@ set scan_in_hold_margin 40
 # path into u_bank1 4.1 ps worse than the top's own run did.
 set hold_margin       14
 
+# Scan hops from u_error_counters into u_completion's gated entries lost 8.6
+# ps (run R6) and 14.5 ps (run R8) of hold between global route and
+# sign-off, and missed by 1.1 and 0.45 ps. Shift repair gives the scan
+# inputs 30 ps of their own (1,145 hold buffers in run R9).
+set scan_hop_hold_margin 30
+
+# Repair at the tree and at global route keeps 24 ps of setup in hand, not
+# the common 10: the flat path from evt_function[101] into the front end
+# missed by 2.0 ps at SS in run R8, and passed by 3.9 ps with this margin
+# and the scan-input margin above (run R9).
+set setup_margin      24
+
 # The post-route repair runs only on a true miss and routes only the nets
 # that it changes, so the level keeps the common hold margin. A whole second
 # route of the top moved its worst hold by 3.8 ps in a trial (run R5).
