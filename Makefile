@@ -256,6 +256,7 @@ eco-top-layout: $(BUILD_DIR)/msix_top/6_final.gds
 	@mkdir -p $(ECO_TOP)/logs
 	cp $(BUILD_DIR)/msix_top/1_synth.v $(BUILD_DIR)/msix_top/6_final.odb $(BUILD_DIR)/msix_top/6_final.def \
 	  $(BUILD_DIR)/msix_top/6_final.v $(BUILD_DIR)/msix_top/6_final.spef $(ECO_TOP)/
+	cp $(BUILD_DIR)/msix_top/logs/4_2_scan.log $(ECO_TOP)/logs/
 	sed -e '2,3s|/msix_bank/|/msix_bank-eco/|g' $(BUILD_DIR)/msix_top/6_final.streams > $(ECO_TOP)/6_final.streams
 	grep -q msix_bank-eco/6_final.gds $(ECO_TOP)/6_final.streams
 	$(KLAYOUT) -zz -rd design=msix_top -rd def_file=$(ECO_TOP)/6_final.def \
@@ -264,6 +265,8 @@ eco-top-layout: $(BUILD_DIR)/msix_top/6_final.gds
 	  -rd gds_files="$$(sed -n 3p $(ECO_TOP)/6_final.streams)" \
 	  -rd out_file=$(ECO_TOP)/6_final.gds -r flow/scripts/gds.py \
 	  > $(ECO_TOP)/logs/6_gds.log 2>&1 || { tail -40 $(ECO_TOP)/logs/6_gds.log; exit 1; }
+	@mkdir -p $(ECO_REVB)
+	ln -sfn $(abspath $(ECO_BANK)) $(ECO_REVB)/msix_bank
 	ln -sfn $(abspath $(ECO_TOP)) $(ECO_REVB)/msix_top
 	ln -sfn $(abspath $(BUILD_DIR)/msix_frontend) $(ECO_REVB)/msix_frontend
 	for corner in $(FLOW_CORNERS); do \
@@ -289,12 +292,13 @@ eco-bench: eco-rtl
 # revision B are linked into $(ECO_REVB), the scan flush, flat timing,
 # targets, the top's IR share and the four-state run then read them there.
 # The bank's power is the sign-off command's figure for revision B (run E4).
-TOP_IR_ECO_BANK_MW ?= 35.11
+TOP_IR_ECO_BANK_MW ?= 35.10
 ECO_FLAT           := $(ECO_REVB)/flat/6_final
 
 .PHONY: eco-checks
 eco-checks: eco-rtl
 	test -f $(ECO_BANK)/6_final.odb -a -f $(ECO_TOP)/6_final.odb
+	@mkdir -p $(ECO_REVB)
 	ln -sfn $(abspath $(ECO_BANK)) $(ECO_REVB)/msix_bank
 	ln -sfn $(abspath $(BUILD_DIR)/msix_frontend) $(ECO_REVB)/msix_frontend
 	ln -sfn $(abspath $(ECO_TOP)) $(ECO_REVB)/msix_top

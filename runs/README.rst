@@ -254,6 +254,29 @@ estimates.
      - 1,277.0 (own cells)
      - 15.3% of own rows
 
+   * - E4
+     - f577a2c
+     - msix_bank-eco
+     - patched and routed along the base's guides, SIGNOFF PASS
+     - +4.1 (sign-off command)
+     - 0
+     - +3.7 func FF (sign-off command)
+     - 0
+     - 0 (the command's DRC and LVS clean)
+     - 2,875.9
+     - n/a
+   * - R9
+     - f577a2c, on run R8's partitions
+     - msix_top
+     - routed, sign-off command: all but the IR tool item
+     - +16.9 (sign-off command)
+     - 0
+     - +11.6 func and shift FF (sign-off command)
+     - 0
+     - 0 (the command's DRC on 173 of 864 windows, LVS clean)
+     - 1,363.1 (own cells)
+     - n/a
+
 Records:
 
 * ``synthesis_s1.rst``: trial synthesis and the choice of queue depth.
@@ -275,3 +298,4 @@ Records:
 * ``eco_e3.rst``: revision B's bank routed whole and run through the sign-off command: routing, DRC, LVS and the 300-cell goal pass, equivalence and timing fail.
 * ``route_r8.rst``: every level from a clean checkout in one ``make signoff``; the partitions repeat exactly, the top misses one scan hop's hold by 0.448 ps and flat timing misses by 2.0 ps.
 * ``eco_e4.rst``: revision B's patch derived by proof at one shared net, its route attempts and its sign-off.
+* ``route_r9.rst``: the top rebuilt with scan-input and setup margins; its sign-off run and flat timing, and revision B's top.

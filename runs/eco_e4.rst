@@ -148,5 +148,5 @@ the clock nets and the guides.
 
 - A route of the changed nets alone (requirements, section 7): every signal
   net of the bank is routed again along its guides.
-- Revision B's top and the project's own checks on revision B are in the
+- Revision B's top and the project's own checks on revision B: see the
   record of run R9.

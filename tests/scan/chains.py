@@ -190,11 +190,20 @@ class Design:
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-def stitcher_lengths(log):
+def stitcher_lengths(level_dir):
     lengths = {}
+    log = level_dir / "logs" / "4_2_scan.log"
     if log.exists():
         for line in log.read_text().splitlines():
             match = re.match(r"chain\s+(\d+)\s+\S+\s+(\d+) flops", line)
+            if match:
+                lengths[int(match.group(1))] = int(match.group(2))
+    # A level patched by the ECO has no stitch log of its own: the patch
+    # adds its flops to existing chains and reports their lengths.
+    report = level_dir / "reports" / "eco_scan_chains.rpt"
+    if not lengths and report.exists():
+        for line in report.read_text().splitlines():
+            match = re.match(r"chain (\d+) length (\d+) ends at", line)
             if match:
                 lengths[int(match.group(1))] = int(match.group(2))
     return lengths
@@ -279,7 +288,7 @@ def main():
     logs = Path(args.logs)
     stitched = {}
     for level, base in (("msix_bank", None), ("msix_frontend", 16), ("msix_top", 20)):
-        lengths = stitcher_lengths(logs / level / "logs" / "4_2_scan.log")
+        lengths = stitcher_lengths(logs / level)
         if not lengths:
             failures.append(f"no chain lengths in {level}'s stitch log")
         for chain, length in lengths.items():

@@ -49,16 +49,24 @@ signed off:
   starting database does not have and drops a repair that does not route
   clean. In run R8 its hold repair of the top reported the scan hop mended
   without a change, so the stage kept the routed database.
+- Run R9 rebuilt the top against run R8's partitions with two changes: the
+  shift repair gives the scan inputs 30 ps of hold of their own, and the
+  top's repair keeps 24 ps of setup in hand. The top's sign-off run then
+  passes every check but the IR tool item (setup +16.9 ps, hold +11.6 ps at
+  FF), and flat timing passes in both modes at SS and FF (setup +1.9 ps,
+  hold +4.1 ps, skew 14.0 ps). A `make signoff` from a clean checkout with
+  these changes is still to be run; until then the netlist is not frozen.
 - Revision B (the ECO of requirements section 7) is specified, modelled and
   tested in RTL on both revisions (runs/eco_e1.rst). Its patch on the routed
-  bank is now derived by proof: 1,028 register inputs differ, all mended by
+  bank is derived by proof: 1,028 register inputs differ, all mended by
   driving one decide-stage net with the revised function, 15 cells added
   and one removed, and the patched database proven equal to revision B's
-  netlist (runs/eco_e4.rst). The route of the changed nets alone did not come
-  clean in three more ways; routed whole, revision B's bank passes
-  equivalence, gate-level simulation, routing, DRC, LVS, the frozen items and
-  its 300-cell goal (15), but misses setup by 5.5 ps and slew on eight pins,
-  because every wire is new. Revision B is not signed off.
+  netlist. Revision B's bank is signed off: SIGNOFF PASS (run E4), routed
+  along the base's guides, since a route of the changed nets alone did not
+  come clean. Revision B's top (run R9's top with revision B's bank) passes
+  every check of the sign-off command but the same IR tool item, and the
+  scan flush, flat timing, targets, the top's IR share and the four-state
+  run pass on revision B (run R9).
 
 Every open item stands in `signoff/pending` with its figure.
 
@@ -69,9 +77,9 @@ Figures that rest on the SRAMs' typical-only Liberty are estimates.
 
 | Target | Goal | Result | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.111 ns | bank +1.8 ps, front end +8.6 ps, top +34.5 ps (sign-off command) | R8, 49be197 |
-| Hold in both modes | met at FF | bank +3.9 ps, front end +3.5 ps; top -0.448 ps at FF on one scan hop, not met (sign-off command) | R8, 49be197 |
-| Flat timing across the hierarchy, final netlists | setup and hold met; 30 ps of skew between partitions | FLAT TIMING FAIL: setup -2.0 ps at SS (evt_function[101] into the front end), hold -0.4 ps at FF (the top's scan hop); skew between the partitions' boundary registers 28.4 ps at SS | R8, 49be197 (`make signoff`) |
+| Core clock at SS, 0.63 V, 100 C | 1.111 ns | bank +1.8 ps, front end +8.6 ps (R8); top +16.9 ps (R9) (sign-off command) | R8, 49be197; R9, f577a2c |
+| Hold in both modes | met at FF | bank +3.9 ps, front end +3.5 ps (R8); top +11.6 ps at FF (R9; R8 missed by 0.448 ps on one scan hop) (sign-off command) | R8, 49be197; R9, f577a2c |
+| Flat timing across the hierarchy, final netlists | setup and hold met; 30 ps of skew between partitions | FLAT TIMING PASS in func and shift at SS and FF: setup +1.9 ps, hold +4.1 ps, skew between the partitions' boundary registers 14.0 ps at SS (R9); run R8 failed (setup -2.0 ps, hold -0.4 ps) | R9, f577a2c (`make flat-timing FLAT_STAGE=6_final`); R8, 49be197 |
 | Scan chains | at most about 1,200 flops, within one partition and domain | 24 chains, 21,209 flops, all shift on the final netlists (SCAN PASS) | R8, 49be197 (`make signoff`) |
 | Throughput | 1.0 message per cycle | 1.000 (`+test=workload`) | B1, 1789f51 |
 | Uncontended latency | <= 13 cycles | 10 (`+test=latency`) | B1, 1789f51 |
@@ -89,7 +97,7 @@ Figures that rest on the SRAMs' typical-only Liberty are estimates.
 | Size (estimate) | about 110,000 cells, 33 SRAMs | 68,810 cells synthesized, 33 SRAMs; bank 13,004 at depth 20, front end 12,107, top 4,687 | R6, 25f781d |
 | Power, sustained workload | reported | bank 35.10 mW, front end 10.29 mW at TT; 153.6 mW for the block (estimates on the SRAMs' given powers) | R8, 49be197 |
 | DRC and LVS | clean | every level clean in the sign-off command (its deck on 173 of 864 windows at the top) | R8, 49be197 |
-| ECO revision | one message when a replay and an event meet | specified; one message at distances 1 and 2 in every bank in the testbench; models checked; bank of revision B 13,017 cells, 4,136 flops in synthesis; in layout 15 cells added, one removed (goal 300), equivalent by the sign-off command, routed whole, DRC and LVS clean, but setup -5.5 ps and eight pins over slew: not signed off | E1, 076b21e; E4 |
+| ECO revision | one message when a replay and an event meet | specified; one message at distances 1 and 2 in every bank in the testbench; models checked; bank of revision B 13,017 cells, 4,136 flops in synthesis; in layout 15 cells added, one removed (goal 300); revision B's bank SIGNOFF PASS (setup +4.1 ps, hold +3.7 ps); revision B's top passes all but the IR tool item, and its own checks pass | E1, 076b21e; E4, f577a2c; R9, f577a2c |
 
 The design comes out at 63% of the cell estimate with the queue depth at 20,
 the largest accepted depth; the flops are near their estimates and the logic
