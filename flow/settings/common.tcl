@@ -30,7 +30,7 @@ foreach name {fakeram_256x64 fakeram7_256x34 fakeregfile_64x64} {
   lappend macro_lefs $platform_dir/lef/$name.lef
 }
 
-# Liberty by corner: SS 0.63 V 100 C, TT 0.70 V 0 C, FF 0.77 V 25 C
+# Liberty by corner: SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
 set corners           {SS TT FF}
 foreach corner $corners {
   set liberty($corner) {}
