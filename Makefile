@@ -157,21 +157,27 @@ top-ir-bad:
 # ----------------------------------------------------------------------------
 # Full sign-off of every level, with the project's own checks
 # ----------------------------------------------------------------------------
-# Hours long and outside CI. Every level is built to GDS, the sign-off command
-# runs in full on each, then the scan flush, the flat timing, the targets
-# that the command does not measure and the four-state run follow on the
-# final netlists and databases.
+# Hours long and outside CI. Every level of both revisions is built to GDS,
+# the sign-off command runs in full on each (revision B's bank before its
+# top, whose levels check reads the bank's run), then the scan flush, the
+# flat timing, the targets that the command does not measure, the top's IR
+# share and the four-state run follow on the final netlists and databases
+# of each revision.
 .PHONY: signoff
-signoff: gds views
+signoff: gds views eco-layout .WAIT eco-top-layout
 	@status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --out $(BUILD_DIR)/signoff/$$level.full || status=1; \
+	done; \
+	for level in $(ECO_LEVELS); do \
+	  signoff run signoff/$$level-eco.toml -D eco=$(ECO_DIR) --out $(BUILD_DIR)/signoff/$$level-eco.full || status=1; \
 	done; \
 	$(MAKE) scan SCAN_STAGE=6_final || status=1; \
 	$(MAKE) flat-timing FLAT_STAGE=6_final || status=1; \
 	$(MAKE) targets TARGETS_STAGE=6_final || status=1; \
 	$(MAKE) top-ir || status=1; \
 	$(MAKE) -C tests four_state BUILD_DIR=$(abspath $(BUILD_DIR))/tests || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -148,7 +148,7 @@ sign-off of every level.
 | `make eco-layout`, `make eco-top-layout` | revision B's bank patched on the base routed bank, routed whole, to GDS and views; the base top streamed again with it, and its timing views written against it |
 | `make eco-checks` | the scan flush, flat timing, targets, the top's IR share and the four-state run on revision B's final databases |
 | `make handoff` | every level of both revisions built, then its database, GDS, LEF, Liberty, netlist, SPEF and SDC collected in `build/handoff/base` and `build/handoff/eco`, each with a checksum list (integration notes, section 2) |
-| `make signoff` | every level to GDS and views, the sign-off command on each, then the scan flush, flat timing, targets, the top's IR share and the four-state run |
+| `make signoff` | every level of both revisions to GDS and views, the sign-off command on each, then the scan flush, flat timing, targets, the top's IR share and the four-state run on each revision |
 
 The sign-off command does not trace scan chains, time the hierarchy flat or
 measure utilization, channels and the SLVT share; the project's own scripts
