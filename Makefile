@@ -214,8 +214,12 @@ $(ECO_DIR)/patched: $(ECO_DIR)/stamps/rtl.sha
 
 eco-rtl: $(ECO_DIR)/patched
 
-# The bank of revision B, synthesized as the base bank is
-eco-synth: eco-rtl
+# The bank of revision B, synthesized as the base bank is. The patched copy
+# is made again only when its inputs' content changes, so the netlist and
+# everything built on it follow that content, not the checkout's dates.
+eco-synth: $(BUILD_DIR)/msix_bank-eco/1_synth.v
+
+$(BUILD_DIR)/msix_bank-eco/1_synth.v: $(ECO_DIR)/patched
 	@mkdir -p $(BUILD_DIR)/msix_bank-eco/logs
 	LEVEL=msix_bank OUT=$(BUILD_DIR)/msix_bank-eco $(YOSYS) -c $(ECO_DIR)/flow/synth/synth.tcl \
 	  > $(BUILD_DIR)/msix_bank-eco/logs/1_synth.log 2>&1 \
@@ -230,8 +234,20 @@ eco-synth: eco-rtl
 ECO_BANK := $(BUILD_DIR)/msix_bank-eco
 ECO_REVB := $(BUILD_DIR)/revb
 
+# The revision's layout is made again when the revised netlist, the base
+# bank's routed database or a committed input of its steps changes; its last
+# product, the slow timing view, stands for the whole.
+$(ECO_BANK)/stamps/layout.sha: FLOW_STAMP_INPUTS = $(call flow_settings,msix_bank) \
+  $(call flow_constraints,msix_bank) flow/scripts/eco_patch.tcl flow/scripts/eco_lib.tcl \
+  flow/scripts/eco_patch.py flow/scripts/eco_proof.py flow/scripts/eco_neighbours.py \
+  flow/scripts/eco_route_held.py flow/scripts/extract.tcl flow/scripts/final.tcl \
+  flow/scripts/report.tcl flow/scripts/image.py flow/scripts/gds.py flow/scripts/views.tcl
+
 .PHONY: eco-layout
-eco-layout: eco-synth $(BUILD_DIR)/msix_bank/6_4_eco.odb
+eco-layout: $(ECO_BANK)/views/msix_bank_SS.lib
+
+$(ECO_BANK)/views/msix_bank_SS.lib: $(ECO_BANK)/1_synth.v $(BUILD_DIR)/msix_bank/6_4_eco.odb \
+                                    $(ECO_BANK)/stamps/layout.sha
 	@mkdir -p $(ECO_BANK)/logs $(ECO_REVB)
 	$(call flow_env,msix_bank) $(OPENROAD) -exit -no_init flow/scripts/eco_patch.tcl \
 	  > $(ECO_BANK)/logs/6_4_eco_patch.log 2>&1 || { tail -40 $(ECO_BANK)/logs/6_4_eco_patch.log; exit 1; }
@@ -256,8 +272,14 @@ eco-layout: eco-synth $(BUILD_DIR)/msix_bank/6_4_eco.odb
 # written against revision B's bank views.
 ECO_TOP := $(BUILD_DIR)/msix_top-eco
 
+$(ECO_TOP)/stamps/layout.sha: FLOW_STAMP_INPUTS = $(call flow_settings,msix_top) \
+  $(call flow_constraints,msix_top) flow/scripts/gds.py flow/scripts/views.tcl
+
 .PHONY: eco-top-layout
-eco-top-layout: $(BUILD_DIR)/msix_top/6_final.gds
+eco-top-layout: $(ECO_TOP)/views/msix_top_SS.lib
+
+$(ECO_TOP)/views/msix_top_SS.lib: $(BUILD_DIR)/msix_top/6_final.gds $(BUILD_DIR)/msix_top/views/msix_top_SS.lib \
+                                  $(ECO_BANK)/views/msix_bank_SS.lib $(ECO_TOP)/stamps/layout.sha
 	test -f $(ECO_BANK)/6_final.gds -a -f $(ECO_BANK)/views/msix_bank_SS.lib
 	@mkdir -p $(ECO_TOP)/logs
 	cp $(BUILD_DIR)/msix_top/1_synth.v $(BUILD_DIR)/msix_top/6_final.odb $(BUILD_DIR)/msix_top/6_final.def \
@@ -337,9 +359,8 @@ eco-checks: eco-rtl
 # ----------------------------------------------------------------------------
 # Every level of the base revision and of revision B is copied into
 # $(BUILD_DIR)/handoff/<revision>/<level>, with a checksum list for each
-# revision. eco-top-layout streams revision B's bank GDS but does not name
-# eco-layout as a prerequisite, so .WAIT holds it back under make -j until
-# eco-layout has finished.
+# revision. Each layout target is a file with a content stamp, so that the
+# hand-off after a sign-off run copies what that run built.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 
 .PHONY: handoff

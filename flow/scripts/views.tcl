@@ -84,6 +84,64 @@ close $channel
 # different views of the same block. Each obstruction is widened here to the
 # block's outline, on every Vt implant and every routing layer up to the
 # level's top layer, so that both views agree.
+#
+# An L-shaped outline (the top) is blocked as the L, not as its bounding
+# box: the box would cover the notch, where a parent places other logic, and
+# the pins on the notch's two edges. The outline polygon is cut into
+# horizontal slabs, one rectangle for each run of the polygon inside a slab.
+proc outline_rectangles {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set die   [$block getDieArea]
+  set points [[$block getDieAreaPolygon] getPoints]
+  set xy {}
+  for {set i 0} {$i < [::odb::Points_size $points]} {incr i} {
+    set point [::odb::Points_get $points $i]
+    lappend xy [list [expr {[$point x] - [$die xMin]}] [expr {[$point y] - [$die yMin]}]]
+  }
+  if {[lindex $xy 0] eq [lindex $xy end]} {
+    set xy [lrange $xy 0 end-1]
+  }
+  if {[llength $xy] < 4} {
+    error "outline polygon with [llength $xy] points"
+  }
+  # Vertical edges of the polygon: {x y_low y_high}.
+  set edges {}
+  set ys {}
+  set count [llength $xy]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $xy $i] x1 y1
+    lassign [lindex $xy [expr {($i + 1) % $count}]] x2 y2
+    lappend ys $y1
+    if {$x1 == $x2 && $y1 != $y2} {
+      lappend edges [list $x1 [expr {min($y1, $y2)}] [expr {max($y1, $y2)}]]
+    } elseif {$x1 != $x2 && $y1 != $y2} {
+      error "outline polygon is not rectilinear at ($x1, $y1)"
+    }
+  }
+  set ys [lsort -integer -unique $ys]
+  set rectangles {}
+  foreach y_low [lrange $ys 0 end-1] y_high [lrange $ys 1 end] {
+    set middle [expr {($y_low + $y_high) / 2.0}]
+    set crossings {}
+    foreach edge $edges {
+      lassign $edge x e_low e_high
+      if {$e_low < $middle && $middle < $e_high} {
+        lappend crossings $x
+      }
+    }
+    set crossings [lsort -integer $crossings]
+    if {[llength $crossings] % 2 != 0} {
+      error "outline slab at y $y_low crossed [llength $crossings] times"
+    }
+    foreach {x_low x_high} $crossings {
+      lappend rectangles [list [expr {double($x_low) / $dbu}] [expr {double($y_low) / $dbu}] \
+                               [expr {double($x_high) / $dbu}] [expr {double($y_high) / $dbu}]]
+    }
+  }
+  return $rectangles
+}
+
 proc full_obstructions {lef_file} {
   global max_layer
   set channel [open $lef_file]
@@ -92,11 +150,16 @@ proc full_obstructions {lef_file} {
   if {![regexp {\n  SIZE ([0-9.]+) BY ([0-9.]+) ;} $text -> width height]} {
     error "no SIZE in $lef_file"
   }
+  set rectangles [outline_rectangles]
   set metals [list M1 M2 M3 M4 M5 M6 M7 M8 M9]
   set layers [concat {LVTN LVTP RVTN RVTP SLVTN SLVTP} [lrange $metals 0 [lsearch -exact $metals $max_layer]]]
   set block "  OBS\n"
   foreach layer $layers {
-    append block "    LAYER $layer ;\n     RECT  0 0 $width $height ;\n"
+    append block "    LAYER $layer ;\n"
+    foreach rectangle $rectangles {
+      set numbers [lmap value $rectangle {regsub {\.?0+$} [format %.3f $value] {}}]
+      append block "     RECT  [join $numbers { }] ;\n"
+    }
   }
   append block "  END\n"
   set count [regsub {\n  OBS\n.*?\n  END\n} $text "\n$block" text]
