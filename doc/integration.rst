@@ -26,7 +26,10 @@ copies their views into ``build/handoff/base/<level>/`` and
 ``build/handoff/eco/<level>/``. It stops, and copies nothing, if any file is
 missing or empty. Each revision's folder also holds ``manifest.sha256``, the
 SHA-256 checksum of every file in it, which ``sha256sum -c manifest.sha256``
-checks from inside that folder.
+checks from inside that folder. Every build step, revision B's too, is a
+file target that runs again only when the content of its inputs changes, so
+``make handoff`` after ``make signoff`` in the same build folder copies the
+databases that the sign-off run judged.
 
 The chip integrates msix_top alone. The views of msix_bank and msix_frontend
 are delivered as well, because the top's netlist and SPEF hold only the top's
@@ -83,14 +86,16 @@ names.
 -------
 
 The LEF is an abstract with the level's signal and supply pins. Its
-obstructions cover the whole bounding box of the level on the implant layers
-and on every routing layer that the level uses (M1 to M5 in a partition, M1
-to M7 at the top), so that the views of the placed and the routed level
-agree. For msix_top the box is 310.068 x 268.65 um. The notch, from
-(79.11, 198.99) to (310.068, 268.65) um, lies outside the die but is blocked
-in the LEF. This LEF therefore cannot serve, as it is, a chip floorplan that
-places the replay buffer in the notch. The L is given by the die area of the
-database and in section 6.
+obstructions cover the whole die of the level on the implant layers and on
+every routing layer that the level uses (M1 to M5 in a partition, M1 to M7
+at the top), so that the views of the placed and the routed level agree. A
+partition's die is its rectangle. The top's is the L: its LEF SIZE is the
+bounding box, 310.068 x 268.65 um, and its obstructions are two rectangles
+on each layer, (0, 0) to (310.068, 198.99) and (0, 198.99) to
+(79.11, 268.65) um. The notch, from (79.11, 198.99) to (310.068, 268.65) um,
+is free in the LEF on every layer, so a chip floorplan can place the replay
+buffer there and reach the pins on the notch's two edges (section 6).
+flow/scripts/views.tcl cuts the die polygon into these rectangles.
 
 2.4 Liberty
 -----------
@@ -279,7 +284,7 @@ Corner  x (um)    y (um)
 
 The die covers 67,211 um2 within a bounding box of 310.068 x 268.65 um. The
 notch is the rectangle from (79.11, 198.99) to (310.068, 268.65). The LEF
-blocks the whole bounding box (section 2.3).
+blocks the L and leaves the notch free (section 2.3).
 
 The pins lie on the edges of the following table (design specification,
 section 8.2).

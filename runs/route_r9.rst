@@ -68,9 +68,13 @@ passes every check but the IR drop: setup +16.9 ps, hold +11.6 ps at FF,
 DRC, LVS, equivalence and gate-level simulation with revision B's RTL, and
 levels, which reads revision B's bank from its own run of run E4. The IR
 drop reads 5.34% and 5.68% at u_bank1, as on the base top, and stands as
-the same tool item in signoff/pending. Before the bank's run was in the
-build folder, the command took no power for the banks and read 2.28% at
-u_frontend.
+the same tool item in signoff/pending. That run, with --record, ended
+SIGNOFF FAIL (28 passed; failed: ir), since the pending row of
+msix_top-eco was added while it ran; a second run of the same
+configuration on the same databases, with the row in place, ended SIGNOFF
+OPEN (29 passed; open: ir) with the same figures. Before the bank's run
+was in the build folder, the command took no power for the banks and read
+2.28% at u_frontend.
 
 The project's own checks on revision B's final databases:
 
