@@ -6,6 +6,136 @@ source flow/scripts/load.tcl
 
 source flow/scripts/eco_lib.tcl
 
+set eco_script [info script]
+
+# ----------------------------------------------------------------------------
+# True misses on the extraction, and their repair
+# ----------------------------------------------------------------------------
+# Shift mode is read over the functional constraints. Scan inputs are held at
+# 0 in functional mode only, and scan_en is left free as in the flow's shift
+# repair, so that gated flops stay timed.
+proc eco_read_shift_mode {} {
+  global level
+  unset_case_analysis [get_ports scan_in*]
+  read_sdc constraints/$level/shift.sdc
+  unset_case_analysis [get_ports scan_en]
+}
+
+# Endpoints with negative slack in the session's parasitics, at any corner:
+# a dict of endpoint name and worst slack (ps).
+proc eco_misses {kind} {
+  set delay [expr {$kind eq "hold" ? "min" : "max"}]
+  set misses [dict create]
+  foreach path [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set slack [get_property $path slack]
+    if {$slack >= 0} {
+      continue
+    }
+    set name [get_full_name [get_property $path endpoint]]
+    if {![dict exists $misses $name] || $slack < [dict get $misses $name]} {
+      dict set misses $name $slack
+    }
+  }
+  return $misses
+}
+
+# Misses of one kind from a list that a miss-list session wrote
+proc eco_read_misses {file kind} {
+  if {![file exists $file]} {
+    error "no miss list $file"
+  }
+  set misses [dict create]
+  set channel [open $file]
+  foreach line [split [string trim [read $channel]] \n] {
+    if {$line eq ""} {
+      continue
+    }
+    if {[llength $line] != 3} {
+      error "unparsed line in $file: $line"
+    }
+    lassign $line line_kind name slack
+    if {$line_kind eq $kind} {
+      dict set misses $name $slack
+    }
+  }
+  close $channel
+  return $misses
+}
+
+# Hold repair of the listed misses alone. repair_timing and repair_hold_pin
+# estimate the parasitics of a routed level from its wires, and that
+# estimate read run R8's top scan hop into u_completion at +8.4 ps where
+# the extraction read -0.448 ps: the repair reported the miss mended with no
+# change, and sign-off then failed on it. Each miss is therefore read first
+# as the repair's estimate sees it (a repair of the pin with no margin, which
+# changes nothing unless the estimate also misses), and then repaired with
+# the level's margin plus the amount by which the estimate reads it better
+# than the extraction. That amount is taken when the pin is first repaired
+# and kept for a later repair in another mode, whose estimate already holds
+# the first repair's buffers.
+set eco_hold_gaps [dict create]
+proc eco_repair_hold_misses {misses margin} {
+  global hold_buffer_percent eco_hold_gaps
+  # The detailed placer that places each hold buffer is set up by a
+  # placement check; without it the buffer's legalization stopped on a
+  # floating-point exception.
+  check_placement
+  est::set_parasitics_src detailed_routing
+  set fraction [expr {$hold_buffer_percent / 100.0}]
+  dict for {name extracted} $misses {
+    set pin [sta::get_port_pins_error "eco_repair_hold_misses" $name]
+    rsz::repair_hold_pin $pin 0 0 0 $fraction 10
+    set estimated [get_property $pin slack_min]
+    if {![dict exists $eco_hold_gaps $name]} {
+      dict set eco_hold_gaps $name [expr {max(0.0, $estimated - $extracted)}]
+    }
+    set target [expr {$margin + [dict get $eco_hold_gaps $name]}]
+    rsz::repair_hold_pin $pin 0 [expr {$target * 1e-12}] 0 $fraction 10
+    puts [format "ECO: hold at %s: %.3f ps extracted, %.3f ps estimated, repaired to %.3f ps of %.3f estimated" \
+            $name $extracted $estimated [get_property $pin slack_min] $target]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Miss lists
+# ----------------------------------------------------------------------------
+# With FLOW_ECO_MODE set, the session only lists the routed level's true
+# misses in that mode, on the extraction at the repair corners, and ends.
+# The repair session runs one such session for each mode before it changes
+# anything: once a repair has run, it sees estimated parasitics, and shift
+# mode is read only after the functional repair. A miss is a true one: the
+# scan inputs' own hold margin of the repair is not applied here.
+if {[info exists ::env(FLOW_ECO_MODE)]} {
+  set mode $::env(FLOW_ECO_MODE)
+  set out  $::env(FLOW_ECO_MISSES)
+  read_db $build/6_3_drt.odb
+  read_corner_views $repair_corners
+  set_flow_rc
+  foreach corner $repair_corners {
+    read_spef -corner $corner $build/6_3_drt.spef
+  }
+  set ::clock_tree_built 1
+  read_sdc constraints/$level/func.sdc
+  if {$mode eq "shift"} {
+    eco_read_shift_mode
+  } elseif {$mode ne "func"} {
+    error "unknown mode $mode"
+  }
+  set channel [open $out.new w]
+  set count 0
+  foreach kind {hold setup} {
+    dict for {name slack} [eco_misses $kind] {
+      puts $channel [format "%s %s %.4f" $kind $name $slack]
+      incr count
+    }
+  }
+  close $channel
+  file rename -force $out.new $out
+  puts "ECO: $count misses in $mode mode on the extraction"
+  exit
+}
+
 # ----------------------------------------------------------------------------
 # Database and parasitics
 # ----------------------------------------------------------------------------
@@ -45,6 +175,25 @@ if {!$eco_repair} {
   copy_routed "repair is off for $level"
 }
 
+# The true misses of each mode, read on the extraction in sessions of their
+# own (section Miss lists), decide what is repaired.
+proc find_misses {mode} {
+  global level reports eco_script
+  set file $reports/6_4_misses_$mode.txt
+  file delete $file
+  exec env LEVEL=$level BUILD_DIR=$::env(BUILD_DIR) FLOW_VIEWS=$::env(FLOW_VIEWS) \
+    FLOW_ECO_MODE=$mode FLOW_ECO_MISSES=$file PYTHONDONTWRITEBYTECODE=1 \
+    openroad -exit -no_init $eco_script > $reports/6_4_misses_$mode.log 2>@1
+  return $file
+}
+set func_misses  [find_misses func]
+set shift_misses [find_misses shift]
+set func_hold    [eco_read_misses $func_misses hold]
+set func_setup   [eco_read_misses $func_misses setup]
+set shift_hold   [eco_read_misses $shift_misses hold]
+puts "ECO: on the extraction, func mode has [dict size $func_hold] hold and [dict size $func_setup]\
+ setup misses, shift mode [dict size $shift_hold] hold misses"
+
 set ::env(MIN_ROUTING_LAYER)     $min_layer
 set ::env(MIN_CLK_ROUTING_LAYER) $min_clock_layer
 set ::env(MAX_ROUTING_LAYER)     $max_layer
@@ -65,13 +214,14 @@ if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count
 } else {
   puts "ECO: no slew or capacitance miss in func mode"
 }
-if {[sta::worst_slack -min] < 0} {
-  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
-    -max_buffer_percent $hold_buffer_percent
+if {[dict size $func_hold] > 0} {
+  eco_repair_hold_misses $func_hold $eco_hold_margin
 } else {
   puts "ECO: no hold miss in func mode"
 }
-if {[sta::worst_slack -max] < 0} {
+# Setup repair sees the same estimate; it runs on a miss of the extraction,
+# and sign-off judges the result.
+if {[dict size $func_setup] > 0} {
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}$setup_repair_args
 } else {
   puts "ECO: no setup miss in func mode"
@@ -82,23 +232,14 @@ report_stage_slack repaired $repair_corners
 # Shift hold
 # ----------------------------------------------------------------------------
 # The session changes mode by reading the shift constraints over the
-# functional ones. Scan inputs are held at 0 in functional mode only, and
-# scan_en is left free as in the flow's shift repair, so that gated flops stay
-# timed.
-proc read_shift_mode {} {
-  global level
-  unset_case_analysis [get_ports scan_in*]
-  read_sdc constraints/$level/shift.sdc
-  unset_case_analysis [get_ports scan_en]
-}
-
-# The scan inputs' own margin is the whole margin here, so that a shift
-# miss at a scan input does not bring buffers to every other shift path
-# under the level's hold margin (44 endpoints on the top of run R5).
-read_shift_mode
-if {[sta::worst_slack -min] < 0} {
+# functional ones (eco_read_shift_mode). The scan inputs' own margin is the
+# whole margin here, so that a shift miss at a scan input does not bring
+# buffers to every other shift path under the level's hold margin (44
+# endpoints on the top of run R5).
+eco_read_shift_mode
+if {[dict size $shift_hold] > 0} {
   tighten_scan_in_hold
-  repair_timing -hold -hold_margin 0 -max_buffer_percent $hold_buffer_percent
+  eco_repair_hold_misses $shift_hold 0
 } else {
   puts "ECO: no hold miss in shift mode"
 }
@@ -116,24 +257,82 @@ lassign [eco_cell_changes $cells_before] added resized moved
 set touched [eco_touched_nets $nets_before [concat $added $resized $moved]]
 
 global_route -end_incremental -congestion_report_file $reports/6_4_congestion.rpt
-eco_destroy_wires $touched
 
-# Only the changed nets are routed, and the result is judged by the
-# router's markers that the routed database did not have. On a new marker
-# the repair is dropped whole and the routed database goes on as it was, so
-# that sign-off sees the miss.
-# The router can also stop on a pin that it finds no access point for
-# (DRT-1231, run R7's front end, on a net that the change did not touch);
-# the repair is then dropped in the same way.
-if {[catch {eco_route_changed $reports 6_4 $touched [concat $added $resized $moved] \
-              $build/6_3_drt.odb $build/6_4_eco_routed.odb $eco_route_rounds} new_markers]} {
-  copy_routed "the route of the changed nets stopped ($new_markers); the repair is dropped"
+# The changed nets alone, routed in the routed database with every other
+# net keeping its wires (eco_route_changed), left 840 router markers on run
+# R8's top for one hold buffer, as they left 569 on revision B's bank (run
+# E4). The stage therefore routes the level again along its guides, as
+# revision B's patch does: the clock nets that the repair did not touch
+# keep their wires, every other signal net is routed again on the routed
+# level's guides, and the changed nets on those of the incremental global
+# route. A route that leaves a marker is written aside and the repair is
+# dropped whole, so that sign-off sees the miss.
+set changed_names [dict create]
+foreach name $touched {
+  dict set changed_names $name 1
 }
-set touched $::eco_rerouted
-if {[llength $new_markers] > 0} {
-  eco_report_changes $reports/6_4_eco_changes.rpt "ECO (dropped)" $cells_before $touched
-  copy_routed "the route of the changed nets left [llength $new_markers] new markers\
- ($reports/6_4_new_markers.rpt); the repair is dropped"
+set rerouted  {}
+set unguided  {}
+set kept_clocks 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK" && ![dict exists $changed_names [$net getName]]} {
+    incr kept_clocks
+    continue
+  }
+  lappend rerouted [$net getName]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unguided [$net getName]
+  }
 }
-eco_report_changes $reports/6_4_eco_changes.rpt ECO $cells_before $touched
+# The incremental global route gives no guide to a new net whose pins lie
+# in one global-routing cell (two hold buffers side by side, run E4). Such a
+# net gets guides on M1 to M3 over the cells that its pins lie in.
+set tech [[ord::get_db] getTech]
+set step [lindex [[$block getGCellGrid] getGridX] 1]
+foreach name $unguided {
+  set net [$block findNet $name]
+  set x1 {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    if {$x1 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    } else {
+      lassign [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+                 [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]] x1 y1 x2 y2
+    }
+  }
+  set rect [odb::new_Rect [expr {$x1 / $step * $step}] [expr {$y1 / $step * $step}] \
+              [expr {($x2 + $step - 1) / $step * $step}] [expr {($y2 + $step - 1) / $step * $step}]]
+  foreach {layer via} {M1 M2 M2 M3 M3 M3} {
+    set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $rect 0]
+    $guide setIsConnectedToTerm 1
+  }
+}
+if {[llength $unguided] > 0} {
+  puts "ECO: local guides given to [llength $unguided] nets: $unguided"
+}
+puts "ECO: [llength $touched] changed nets; [llength $rerouted] nets routed again along their guides,\
+ $kept_clocks clock nets kept"
+if {$route_thread_count > 0} {
+  set_thread_count $route_thread_count
+}
+set route_start [clock seconds]
+if {[catch {eco_detailed_route $reports 6_4 $route_rounds} message]} {
+  copy_routed "the route stopped ($message); the repair is dropped"
+}
+set markers [drt::detailed_route_num_drvs]
+puts "ECO: detailed route took [expr {[clock seconds] - $route_start}] s, $markers markers"
+if {$markers > 0} {
+  write_db $build/6_4_eco_unclean.odb
+  eco_report_changes $reports/6_4_eco_changes.rpt "ECO (dropped)" $cells_before $rerouted
+  copy_routed "the route left $markers router markers ($reports/6_4_drc.rpt, 6_4_eco_unclean.odb);\
+ the repair is dropped"
+}
+eco_report_changes $reports/6_4_eco_changes.rpt ECO $cells_before $rerouted
 write_db $build/6_4_eco.odb
