@@ -31,6 +31,10 @@ file target that runs again only when the content of its inputs changes, so
 ``make handoff`` after ``make signoff`` in the same build folder copies the
 databases that the sign-off run judged.
 
+Each revision's folder also holds ``doc/`` with the register
+specification (the ring's register map, the same in both revisions), the
+interface specification and these notes.
+
 The chip integrates msix_top alone. The views of msix_bank and msix_frontend
 are delivered as well, because the top's netlist and SPEF hold only the top's
 own logic, and a flat timing run needs every level.

@@ -13,6 +13,7 @@ fi
 build=$1
 out=$2
 corners="SS TT FF"
+root=$(cd "$(dirname "$0")/../.." && pwd)
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -54,6 +55,15 @@ while read -r revision level layout views netlist; do
     pairs+=("$views/$sdc.sdc" "$target/$sdc.sdc")
   done
 done <<< "$sources"
+
+# The documents that an integrator reads with the views: the register map
+# that the ring reads (the same in both revisions), the ports and outcomes,
+# and the integration rules with what differs between the revisions.
+for revision in base eco; do
+  for doc in registers interface integration; do
+    pairs+=("$root/doc/$doc.rst" "$revision/doc/$doc.rst")
+  done
+done
 
 # ----------------------------------------------------------------------------
 # Check
