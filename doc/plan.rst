@@ -47,6 +47,13 @@ top's L-shaped outline are fixed at the figures of section 8.1, from the
 synthesized areas at 54% utilization. A later RTL change needs a reason from
 a report, a review or a failing test, and is recorded with it.
 
+The base revision's netlists are frozen at commit a89d5d0 (netlist freeze).
+Its ``make`` rebuilds the routed bank database that revision B's patch
+starts from; the database's MD5 sum is the same in runs R6, R8 and R10. From
+then on, the base RTL, netlists and flow scripts change only for a reason
+from a report, a review or a failing test, recorded with the change in the
+design review.
+
 2 Vector numbering and table layout
 ===================================
 

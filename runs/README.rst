@@ -276,6 +276,61 @@ estimates.
      - 0 (the command's DRC on 173 of 864 windows, LVS clean)
      - 1,363.1 (own cells)
      - n/a
+   * - R10
+     - a89d5d0, make signoff from a clean checkout
+     - msix_bank
+     - routed, SIGNOFF PASS (same database as runs R6 and R8)
+     - +1.8 (sign-off command)
+     - 0
+     - +3.9 func FF (sign-off command)
+     - 0
+     - 0 (the command's DRC and LVS clean)
+     - 2,874.3
+     - n/a
+   * - R10
+     - a89d5d0, make signoff from a clean checkout
+     - msix_frontend
+     - routed, SIGNOFF PASS
+     - +8.6 (sign-off command)
+     - 0
+     - +3.5 func FF (sign-off command)
+     - 0
+     - 0 (the command's DRC and LVS clean)
+     - 2,640.1
+     - n/a
+   * - R10
+     - a89d5d0, make signoff from a clean checkout
+     - msix_top
+     - routed, SIGNOFF OPEN: IR tool item only
+     - +16.9 (sign-off command)
+     - 0
+     - +11.6 func and shift FF (sign-off command)
+     - 0
+     - 0 (the command's DRC on 173 of 864 windows, LVS clean)
+     - 1,363.1 (own cells)
+     - n/a
+   * - R10
+     - a89d5d0, make signoff from a clean checkout
+     - msix_bank-eco
+     - patched and routed along the base's guides, SIGNOFF PASS
+     - +4.1 (sign-off command)
+     - 0
+     - +3.7 func FF (sign-off command)
+     - 0
+     - 0 (the command's DRC and LVS clean)
+     - 2,875.9
+     - n/a
+   * - R10
+     - a89d5d0, make signoff from a clean checkout
+     - msix_top-eco
+     - the base top with revision B's bank, SIGNOFF OPEN: IR tool item only
+     - +16.9 (sign-off command)
+     - 0
+     - +11.6 func and shift FF (sign-off command)
+     - 0
+     - 0 (the command's DRC on 173 of 864 windows, LVS clean)
+     - 1,363.1 (own cells)
+     - n/a
 
 Records:
 
@@ -299,3 +354,4 @@ Records:
 * ``route_r8.rst``: every level from a clean checkout in one ``make signoff``; the partitions repeat exactly, the top misses one scan hop's hold by 0.448 ps and flat timing misses by 2.0 ps.
 * ``eco_e4.rst``: revision B's patch derived by proof at one shared net, its route attempts and its sign-off.
 * ``route_r9.rst``: the top rebuilt with scan-input and setup margins; its sign-off run and flat timing, and revision B's top.
+* ``route_r10.rst``: both revisions of every level from a clean checkout in one ``make signoff``, release 1.0; the hand-off, and the ECO stage on run R8's top.

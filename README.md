@@ -11,97 +11,88 @@ status. The block sustains one message per cycle at 900 MHz.
 
 It is built in ASAP7 as four bank partitions (`msix_bank`, eight SRAMs each),
 an event front end (`msix_frontend`, one two-port SRAM) and an L-shaped top
-(`msix_top`).
+(`msix_top`). Two revisions are delivered: the base revision, and revision B
+(the ECO of requirements section 7: one message, not two, when an unmask
+replay and a new event for the same vector meet in the forwarding window),
+made as a patch on the routed bank database.
 
-![Routed top level, run R8](runs/images/msix_top_routed.png)
+![Routed top level, run R10](runs/images/msix_top_routed.png)
 
-## Status
+## Release 1.0
 
-The RTL is frozen (specification, section 1), with the interface changes of
-the review of the first full pass (design review, rows 19 to 23). The
-partition outlines are 72 x 176.54 um for the bank and 68 x 68.54 um for the
-front end, and the top is an L of 310.068 x 268.65 um with the notch corner at
-(79.11, 198.99). The netlist is not frozen yet.
+Release 1.0 is commit a89d5d0. Its figures come from run R10
+(`runs/route_r10.rst`): one `make -j3 signoff` of both revisions of every
+level from a clean checkout with `build/` empty, 3 h 33 min.
 
-Run R8 is the first `make signoff` of every level from a clean checkout
-(commit 49be197, 2 h 48 min with `make -j3`). The design as a whole is not
-signed off:
+| Level | Base revision | Revision B |
+|---|---|---|
+| msix_bank | SIGNOFF PASS | SIGNOFF PASS (`msix_bank-eco`) |
+| msix_frontend | SIGNOFF PASS | the base front end |
+| msix_top | SIGNOFF OPEN: IR, a tool item | SIGNOFF OPEN (`msix_top-eco`): IR, a tool item |
+| Scan flush, flat timing, targets, top IR share, four-state run | all pass | all pass |
 
-- The bank partition is signed off: SIGNOFF PASS, the outline goal included.
-  Its routed database is the same file as run R6's, bit for bit.
-- The front end is signed off: SIGNOFF PASS, the outline goal included; its
-  final netlist is run R7's.
-- The top fails on one scan hop's hold, by 0.448 ps at FF
-  (u_error_counters into a gated register of u_completion), and its IR
-  drop is a tool item; setup (+34.5 ps), DRC (on 173 of 864 windows), LVS,
-  equivalence and levels pass. The command's IR-drop analysis of the top
-  cannot serve a hierarchy: it draws each partition's whole power from one
-  node of its supply pin, and reads 5.3% there (tried again with signoff
-  1.6d in run R8). The project's own check, `make top-ir`, stands in for it:
-  it solves the top's share as the specification splits it, 0.78% against
-  1.5%.
-- Flat timing misses: setup by 2.0 ps at SS from evt_function[101] into
-  the front end, and hold by 0.4 ps at FF on the top's scan hop. The skew
-  between partitions is 28.4 ps at SS against 30.
-- The scan flush, the targets, the top's IR share and the four-state run
-  pass on run R8's final databases.
-- The post-route ECO stage judges its route by the router markers that the
-  starting database does not have and drops a repair that does not route
-  clean. In run R8 its hold repair of the top reported the scan hop mended
-  without a change, so the stage kept the routed database.
-- Run R9 rebuilt the top against run R8's partitions with two changes: the
-  shift repair gives the scan inputs 30 ps of hold of their own, and the
-  top's repair keeps 24 ps of setup in hand. The top's sign-off run then
-  passes every check but the IR tool item (setup +16.9 ps, hold +11.6 ps at
-  FF), and flat timing passes in both modes at SS and FF (setup +1.9 ps,
-  hold +4.1 ps, skew 14.0 ps). A `make signoff` from a clean checkout with
-  these changes is still to be run; until then the netlist is not frozen.
-- Revision B (the ECO of requirements section 7) is specified, modelled and
-  tested in RTL on both revisions (runs/eco_e1.rst). Its patch on the routed
-  bank is derived by proof: 1,028 register inputs differ, all mended by
-  driving one decide-stage net with the revised function, 15 cells added
-  and one removed, and the patched database proven equal to revision B's
-  netlist. Revision B's bank is signed off: SIGNOFF PASS (run E4), routed
-  along the base's guides, since a route of the changed nets alone did not
-  come clean. Revision B's top (run R9's top with revision B's bank) passes
-  every check of the sign-off command but the same IR tool item, and the
-  scan flush, flat timing, targets, the top's IR share and the four-state
-  run pass on revision B (run R9).
+The design as a whole is therefore not signed off: the sign-off command's
+IR-drop analysis of the top cannot serve a hierarchy. It draws each
+partition's whole power from one node of its supply pin and reads 5.34% on
+VDD and 5.68% on VSS there (tried again in runs R7 to R10 with signoff
+1.6d). The project's own check, `make top-ir`, solves the top's share as the
+specification splits it: 0.783% against 1.5% in both revisions. Every other
+check of every level passes, and `signoff run --release` was not run, since
+items are open.
 
-Every open item stands in `signoff/pending` with its figure.
+Open items (`signoff/pending`):
+
+- `msix_top:ir`: tool item, 5.33% VDD and 5.68% VSS at one node of
+  u_bank1's supply pin; the top's share 0.783% and 0.782% (`make top-ir`).
+- `msix_top-eco:ir`: the same tool item on revision B's top; its share
+  0.783% and 0.782% (`make eco-checks`).
+
+Other open work, not on the pending list: revision B's bank is routed again
+along the base's guides with its untouched clock nets kept, since three ways
+of routing the changed nets alone did not come clean (`runs/eco_e4.rst`).
+
+Netlist freeze: the base revision's netlists are frozen at commit a89d5d0,
+whose `make` rebuilds the routed bank database that revision B starts from
+(the same MD5 sum in runs R6, R8 and R10). After it, the base RTL, netlists
+and flow scripts change only for a reason from a report, a review or a
+failing test. Commit 1986148 changed the post-route ECO stage for such a
+reason (design review, row 35); on run R10's routed levels it finds no miss
+and keeps each routed database as it was.
 
 ## Targets and results
 
 Each figure names the run and commit that made it (records in `runs/`).
-Figures that rest on the SRAMs' typical-only Liberty are estimates.
+Figures that rest on the SRAMs' typical-only Liberty are estimates. Run R10
+is at commit a89d5d0; B is revision B.
 
 | Target | Goal | Result | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.111 ns | bank +1.8 ps, front end +8.6 ps (R8); top +16.9 ps (R9) (sign-off command) | R8, 49be197; R9, f577a2c |
-| Hold in both modes | met at FF | bank +3.9 ps, front end +3.5 ps (R8); top +11.6 ps at FF (R9; R8 missed by 0.448 ps on one scan hop) (sign-off command) | R8, 49be197; R9, f577a2c |
-| Flat timing across the hierarchy, final netlists | setup and hold met; 30 ps of skew between partitions | FLAT TIMING PASS in func and shift at SS and FF: setup +1.9 ps, hold +4.1 ps, skew between the partitions' boundary registers 14.0 ps at SS (R9); run R8 failed (setup -2.0 ps, hold -0.4 ps) | R9, f577a2c (`make flat-timing FLAT_STAGE=6_final`); R8, 49be197 |
-| Scan chains | at most about 1,200 flops, within one partition and domain | 24 chains, 21,209 flops, all shift on the final netlists (SCAN PASS) | R8, 49be197 (`make signoff`) |
-| Throughput | 1.0 message per cycle | 1.000 (`+test=workload`) | B1, 1789f51 |
-| Uncontended latency | <= 13 cycles | 10 (`+test=latency`) | B1, 1789f51 |
+| Core clock at SS, 0.63 V, 100 C | 1.111 ns | bank +1.8 ps, front end +8.6 ps, top +16.9 ps; B: bank +4.1 ps, top +16.9 ps (sign-off command) | R10 |
+| Hold in both modes | met at FF | bank +3.9 ps, front end +3.5 ps, top +11.6 ps; B: bank +3.7 ps, top +11.6 ps (sign-off command) | R10 |
+| Flat timing across the hierarchy, final netlists | setup and hold met; 30 ps of skew between partitions | FLAT TIMING PASS in func and shift at SS and FF: setup +1.9 ps, hold +4.1 ps, skew between the partitions' boundary registers 14.0 ps at SS; B: setup +1.4 ps, hold +4.1 ps, 14.0 ps | R10 (`make signoff`) |
+| Scan chains | at most about 1,200 flops, within one partition and domain | 24 chains, 21,209 flops, all shift on the final netlists (SCAN PASS); B: 21,217 flops, the two new flops of each bank in chain 2 (1,035 flops) | R10 |
+| Throughput | 1.0 message per cycle | 1.000 in both revisions (sign-off command's bench) | R10 |
+| Uncontended latency | <= 13 cycles | 10 in both revisions (sign-off command's bench) | R10 |
 | One message per cycle into one bank at depths 8 and 20 | 1.0 | 1.000 at both depths | B1, 1789f51 |
-| Mutants caught (bars 26 of 30, 14 of 20 in control) | every level | top 27 and 20, bank 30 and 20 (with the macro-enable check of its extra bench), front end 27 and 19 | M2, b580567 |
-| Coverage (bar 90%) | lines and branches, in CI | bank and front end 100%; top 99.65% lines, 99.00% branches | CI, f1c67b2 |
+| Mutants caught (bars 85%, 70% in control) | every level | bank 30 of 30 and 20 of 20, front end 27 of 30 and 20 of 20, top 27 of 30 and 20 of 20; B: bank 30 and 20, top 27 and 20 | R10 |
+| Coverage (bar 90%) | lines and branches | bank and front end 100%; top 99.65% lines, 99.00% branches; B: bank 100%, top 99.65% lines, 99.00% branches | R10 |
 | Uncertainty | 33 ps setup, 8 ps hold | in the constraints of every level and mode | early sign-off in CI |
 | Port budgets | events 600 ps, transaction layer 450 ps, ring 4 ns | in the top's constraints | early sign-off in CI |
-| SLVT share | <= 35% of cells | bank 0.0%, front end 2.1%, top 5.9%, whole block 1.0% (final databases) | R8, 49be197 (`make signoff`) |
+| SLVT share | <= 35% of cells | bank 0.0%, front end 2.1%, top 5.3%, whole block 1.0% (final databases, both revisions) | R10 (`make targets`) |
 | Partition utilization at RTL freeze | 54% | bank 53.3%, front end 52.9% (cells after the scan swap, taps and macros over the core rows) | R6, 25f781d |
-| Outline (die area goal) | bank 12,711 um2, front end 4,661 um2, top 83,300 um2 | bank 12,710.9, front end 4,660.7, top 83,300 um2; every goal passes (sign-off command) | R8, 49be197 |
-| Channels between partitions | <= 10 um | 4.896, 9.648 and 4.896 um; the strip (20.3 um) holds top logic | R6, 25f781d (`make targets`) |
-| Static IR drop | 1.5% per partition, 1.5% top | bank 0.381%, front end 1.235% at their M6 crossings (sign-off command); top 0.783% by `make top-ir` (the command reads 5.34% at one node of a bank's pin, a tool item); estimates on the SRAMs' given powers | R8, 49be197 |
-| Routing layers | partitions M1-M5, top M1-M7 | every level routed within them, no router violation | R8, 49be197 |
-| Size (estimate) | about 110,000 cells, 33 SRAMs | 68,810 cells synthesized, 33 SRAMs; bank 13,004 at depth 20, front end 12,107, top 4,687 | R6, 25f781d |
-| Power, sustained workload | reported | bank 35.10 mW, front end 10.29 mW at TT; 153.6 mW for the block (estimates on the SRAMs' given powers) | R8, 49be197 |
-| DRC and LVS | clean | every level clean in the sign-off command (its deck on 173 of 864 windows at the top) | R8, 49be197 |
-| ECO revision | one message when a replay and an event meet | specified; one message at distances 1 and 2 in every bank in the testbench; models checked; bank of revision B 13,017 cells, 4,136 flops in synthesis; in layout 15 cells added, one removed (goal 300); revision B's bank SIGNOFF PASS (setup +4.1 ps, hold +3.7 ps); revision B's top passes all but the IR tool item, and its own checks pass | E1, 076b21e; E4, f577a2c; R9, f577a2c |
+| Outline (die area goal) | bank 12,711 um2, front end 4,661 um2, top 83,300 um2 | bank 12,710.9, front end 4,660.7, top 83,300 um2; every goal passes in both revisions (sign-off command) | R10 |
+| Channels between partitions | <= 10 um | 4.896, 9.648 and 4.896 um; the strip (20.3 um) holds top logic | R10 (`make targets`) |
+| Static IR drop | 1.5% per partition, 1.5% top | bank 0.381% (B 0.383%), front end 1.235% at their M6 crossings (sign-off command); top 0.783% in both revisions by `make top-ir` (the command reads 5.34% at one node of a bank's pin, a tool item); estimates on the SRAMs' given powers | R10 |
+| Routing layers | partitions M1-M5, top M1-M7 | every level routed within them, no router violation | R10 |
+| Size (estimate) | about 110,000 placed cells, 33 SRAMs | 95,528 cells in the final databases (banks counted four times), 33 SRAMs; 68,810 cells synthesized: bank 13,004 at depth 20, front end 12,107, top 4,687 | R10; R6, 25f781d |
+| Power, sustained workload | reported | bank 35.10 mW, front end 10.29 mW at TT; 153.7 mW for the block; B the same to 0.01 mW (estimates on the SRAMs' given powers) | R10 |
+| DRC and LVS | clean | every level of both revisions clean in the sign-off command (its deck on 173 of 864 windows at the top, 36 windows in each partition) | R10 |
+| ECO revision | one message when a replay and an event meet; at most 300 cells added or moved a bank | specified; one message at distances 1 and 2 in every bank in the testbench; models checked; in layout 15 cells added, one removed, none of the others moved (goal 300), equivalence with revision B's RTL and frozen clock tree, macros, pins and grid in the sign-off command | E1, 076b21e; R10 |
 
-The design comes out at 63% of the cell estimate with the queue depth at 20,
-the largest accepted depth; the flops are near their estimates and the logic
-cells are fewer. No cell was added to reach a size.
+The design comes out at 87% of the placed-cell estimate (95,528 of about
+110,000) with the queue depth at 20, the largest accepted depth; the flops
+are near their estimates and the logic cells are fewer. No cell was added to
+reach a size.
 
 ## Layout of the repository
 
@@ -147,15 +138,18 @@ sign-off of every level.
 | `make eco-rtl`, `make eco-synth`, `make eco-bench` | revision B's RTL (the patches of `eco/` on a copy), its synthesized bank, and its function checks |
 | `make eco-layout`, `make eco-top-layout` | revision B's bank patched on the base routed bank, routed whole, to GDS and views; the base top streamed again with it, and its timing views written against it |
 | `make eco-checks` | the scan flush, flat timing, targets, the top's IR share and the four-state run on revision B's final databases |
-| `make handoff` | every level of both revisions built, then its database, GDS, LEF, Liberty, netlist, SPEF and SDC collected in `build/handoff/base` and `build/handoff/eco`, each with a checksum list (integration notes, section 2) |
+| `make handoff` | every level of both revisions built, then its database, GDS, LEF, Liberty, netlist, SPEF and SDC collected in `build/handoff/base` and `build/handoff/eco` with the register, interface and integration documents, each with a checksum list (integration notes, section 2); after `make signoff` it only copies |
 | `make signoff` | every level of both revisions to GDS and views, the sign-off command on each, then the scan flush, flat timing, targets, the top's IR share and the four-state run on each revision |
 
 The sign-off command does not trace scan chains, time the hierarchy flat or
 measure utilization, channels and the SLVT share; the project's own scripts
 above do. Its IR-drop analysis of the top puts each partition's power on one
 node (a tool item in `signoff/pending`), so `make top-ir` stands in for the
-top's share. The stage `eco` repairs the last true misses on the routed
-database, routes the changed nets and drops a repair whose route does not
-come clean, so that sign-off sees the miss.
+top's share. The stage `eco` lists the true misses of each mode on the
+routed database's extraction, repairs each hold miss with the level's margin
+plus the amount by which the repair's own parasitic estimate reads it better
+than the extraction, routes the level again along its guides with the
+untouched clock nets kept, and drops a repair whose route leaves a marker, so
+that sign-off sees the miss.
 
 Build outputs go to `build/`.
