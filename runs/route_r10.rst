@@ -120,8 +120,12 @@ by 0.448 ps at FF:
 A session of its own then extracted the result, and the flow's timing
 session read it at SS and FF: the hop's hold is +19.6 ps, the worst hold
 +6.8 ps at FF and the worst setup +39.8 ps at SS, in func and in shift
-mode. This is the flow's own timing, not the sign-off command's, which was
-not run on that copy. The route took 100 minutes at twelve threads under
+mode. After the flow's final stage on the result, the sign-off command's
+timing and routing groups (``signoff run signoff/msix_top.toml --only
+timing,routing``, with run R8's partitions) gave SIGNOFF PARTIAL with all 9
+checks run passing: setup +39.8 ps, hold +6.8 ps, the router's checker and
+the wire trace clean (wire length 148,980 um). The rest of the command's
+checks (DRC, LVS, IR and others) were not run on that copy. The route took 100 minutes at twelve threads under
 nice 19 beside this run; the top's own route took 33 minutes in run R8. An earlier
 try of the same repair with the route of the changed nets alone left 840
 router markers after its first round and was stopped.
