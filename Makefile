@@ -354,6 +354,12 @@ eco-checks: eco-rtl
 	  tests/four_state/run.sh || status=1; \
 	exit $$status
 
+# The frozen compare of revision B holds every supply wire and via of the
+# base bank by layer and box, and must fail on a copy with one strap moved.
+.PHONY: eco-grid-bad
+eco-grid-bad:
+	tests/cases/eco_grid/run.sh $(BUILD_DIR)/msix_bank/6_4_eco.odb $(BUILD_DIR)/checks/eco_grid_bad
+
 # ----------------------------------------------------------------------------
 # Hand-off views of both revisions
 # ----------------------------------------------------------------------------

@@ -2,6 +2,7 @@
 # eco_patch.py : functional patch of a routed database from two netlists
 # ============================================================================
 
+import collections
 import itertools
 import json
 import os
@@ -850,11 +851,53 @@ def chain_report(block, scan_prefix):
 # ----------------------------------------------------------------------------
 # Frozen items against the base database
 # ----------------------------------------------------------------------------
+SUPPLY_SHOWN_PER_LAYER = 3
+SUPPLY_SHOWN_TOTAL     = 24
+
+
+def via_entry(via, rect, shape_type, definitions):
+    name = via.getName()
+    if name not in definitions:
+        definitions[name] = tuple(sorted((box.getTechLayer().getName(), box.getTechLayer().getType(),
+                                          box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                                         for box in via.getBoxes()))
+    cuts = "+".join(sorted({box[0] for box in definitions[name] if box[1] == "CUT"}))
+    return (cuts, "via", name, shape_type) + rect
+
+
+def supply_shapes(net, definitions):
+    shapes = []
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            rect = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+            if box.isVia():
+                via = box.getTechVia() or box.getBlockVia()
+                shapes.append(via_entry(via, rect, box.getWireShapeType(), definitions))
+            else:
+                shapes.append((box.getTechLayer().getName(), "wire", "", box.getWireShapeType()) + rect)
+
+    # Router wire on a supply net
+    if net.getWire() is not None:
+        paths = odb.dbWirePathItr()
+        paths.begin(net.getWire())
+        path = odb.dbWirePath()
+        while paths.getNextPath(path):
+            item = odb.dbWirePathShape()
+            while paths.getNextShape(item):
+                shape = item.shape
+                rect = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+                if shape.isVia():
+                    shapes.append(via_entry(shape.getTechVia() or shape.getVia(), rect, "ROUTE", definitions))
+                else:
+                    shapes.append((shape.getTechLayer().getName(), "wire", "", "ROUTE") + rect)
+    return sorted(shapes)
+
+
 def frozen_state(path):
     database = odb.dbDatabase.create()
     odb.read_db(database, path)
     block = database.getChip().getBlock()
-    state = {"cells": {}, "clock": {}, "macros": {}, "pins": {}, "supply": {}}
+    state = {"cells": {}, "clock": {}, "macros": {}, "pins": {}, "supply": {}, "supply_vias": {}}
     for inst in block.getInsts():
         state["cells"][inst.getName()] = (inst.getMaster().getName(), inst.getLocation(), inst.getOrient())
         if inst.getMaster().isBlock():
@@ -867,11 +910,48 @@ def frozen_state(path):
                                          for p in bterm.getBPins()]
     for net in block.getNets():
         if net.isSpecial():
-            shapes = 0
-            for swire in net.getSWires():
-                shapes += len(swire.getWires())
-            state["supply"][net.getName()] = shapes
+            state["supply"][net.getName()] = supply_shapes(net, state["supply_vias"])
     return state
+
+
+def shape_text(shape):
+    return " ".join(str(field) for field in shape[1:] if field != "")
+
+
+def supply_changes(before, after):
+    lines = []
+    places = []
+    listed = 0
+    hidden = 0
+    for name in sorted(set(before["supply_vias"]) & set(after["supply_vias"])):
+        if before["supply_vias"][name] != after["supply_vias"][name]:
+            lines.append(f"  supply via {name}: definition changed")
+            places.append(f"via {name}")
+    for net in sorted(set(before["supply"]) ^ set(after["supply"])):
+        lines.append(f"  supply {net}: {'net only in new' if net in after['supply'] else 'net only in base'}")
+        places.append(net)
+    for net in sorted(set(before["supply"]) | set(after["supply"])):
+        old = collections.Counter(before["supply"].get(net, []))
+        new = collections.Counter(after["supply"].get(net, []))
+        base_only = sorted((old - new).elements())
+        new_only  = sorted((new - old).elements())
+        for layer in sorted({shape[0] for shape in base_only + new_only}):
+            sides = [("base", [s for s in base_only if s[0] == layer]), ("new", [s for s in new_only if s[0] == layer])]
+            count_old = sum(n for shape, n in old.items() if shape[0] == layer)
+            count_new = sum(n for shape, n in new.items() if shape[0] == layer)
+            lines.append(f"  supply {net} {layer}: {count_old} -> {count_new} shapes, "
+                         f"{len(sides[0][1])} only in base, {len(sides[1][1])} only in new")
+            places.append(f"{net} {layer}")
+            for side, shapes in sides:
+                for index, shape in enumerate(shapes):
+                    if index < SUPPLY_SHOWN_PER_LAYER and listed < SUPPLY_SHOWN_TOTAL:
+                        lines.append(f"  supply {net} {layer} {side:<4} {shape_text(shape)}")
+                        listed += 1
+                    else:
+                        hidden += 1
+    if hidden:
+        lines.append(f"  supply shapes not listed: {hidden}")
+    return lines, places
 
 
 def compare(base_odb, new_odb, report):
@@ -889,7 +969,7 @@ def compare(base_odb, new_odb, report):
     failures = []
     if len(added) + len(moved) > 300:
         failures.append("more than 300 cells added and moved")
-    for key in ("clock", "macros", "pins", "supply"):
+    for key in ("clock", "macros", "pins"):
         same = before[key] == after[key]
         lines.append(f"{key + '_unchanged':<20}{'yes' if same else 'NO':>8}")
         if not same:
@@ -897,10 +977,23 @@ def compare(base_odb, new_odb, report):
             for name in sorted(set(before[key]) | set(after[key])):
                 if before[key].get(name) != after[key].get(name):
                     lines.append(f"  {key} {name}: {before[key].get(name)} -> {after[key].get(name)}")
+
+    # Supply grid, shape by shape
+    # A base without supply shapes would make any grid compare equal, so it stops the compare.
+    if not any(before["supply"].values()):
+        fail(f"{base_odb}: no supply shapes to compare")
+    changes, places = supply_changes(before, after)
+    same = not places
+    lines.append(f"{'supply_unchanged':<20}{'yes' if same else 'NO':>8}")
+    lines += changes
+    if not same:
+        failures.append("supply changed: " + (", ".join(places[:4]) + (" and more" if len(places) > 4 else "")))
+
+    summary = len(lines)
     lines += [f"added {n}" for n in added] + [f"removed {n}" for n in removed] + [f"moved {n}" for n in moved]
     with open(report, "w") as channel:
         channel.write("\n".join(lines) + "\n")
-    print("\n".join(lines[:10]))
+    print("\n".join(lines[:max(10, summary)]))
     if failures:
         fail("; ".join(failures))
 
