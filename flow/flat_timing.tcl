@@ -405,37 +405,181 @@ close $levels
 # ----------------------------------------------------------------------------
 # Slew, capacitance and fanout
 # ----------------------------------------------------------------------------
-# Reported by level and not judged here, since each level's sign-off judges
-# its own. A partition driver loaded by the top shows only here.
-report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $reports/electrical_detail.rpt
+# Nets that cross a level boundary, traced flat from each partition pin.
+# Such a net has leaf pins or ports in more than one level, or leaves a
+# partition and comes back through a top wire; no level's own sign-off sees
+# it whole, so its pins are judged here. A pin on a net inside one level is
+# reported by level and left to that level's sign-off.
+set boundary_pins  {}
+set boundary_nets  0
+set traced         {}
+foreach inst $partitions {
+  foreach partition_pin [get_pins $inst/*] {
+    if {[dict exists $traced [get_full_name $partition_pin]]} {
+      continue
+    }
+    set leaves              {}
+    set net_levels          {}
+    set partition_crossings 0
+    set pins [$partition_pin connected_pin_iterator]
+    while {[$pins has_next]} {
+      set pin  [$pins next]
+      set name [get_full_name $pin]
+      if {![$pin is_top_level_port] && [get_property $pin is_hierarchical]} {
+        if {[get_full_name [$pin instance]] in $partitions} {
+          dict set traced $name 1
+          incr partition_crossings
+        }
+        continue
+      }
+      lappend leaves $name
+      dict set net_levels [owner $name] 1
+    }
+    $pins finish
+    if {[dict size $net_levels] > 1 || $partition_crossings > 1} {
+      incr boundary_nets
+      foreach name $leaves {
+        dict set boundary_pins $name 1
+      }
+    }
+  }
+}
+if {$boundary_nets == 0} {
+  lappend failures "electrical: no net found that crosses a level boundary"
+}
+
+# Limits as sta reads them from the Liberty and the constraints. A check
+# with no limit anywhere reports a limit of 1e30.
+set limit_kinds {slew capacitance fanout}
+foreach kind $limit_kinds {
+  set has_limit($kind) [expr {[sta::max_${kind}_check_limit] < 1e29}]
+}
+foreach kind {slew capacitance} {
+  if {!$has_limit($kind)} {
+    lappend failures "electrical: no $kind limit in the Liberty or constraints"
+  }
+}
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators -no_line_splits -digits 1 \
+  > $reports/electrical_detail.rpt
+
+# Scan enable pins are counted apart, since one unbuffered scan_en net would
+# hide every other slew miss. A scan_en pin on a boundary net is still a
+# boundary miss: it is counted in the boundary scan_en column, not in the
+# boundary slew column, and fails the run like any other boundary miss.
 set electrical_count {}
+set listed           {}
+set boundary_worst   {}
 set check ""
 set stream [open $reports/electrical_detail.rpt]
 foreach line [split [read $stream] \n] {
   if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} {
     set check $kind
-  } elseif {[string match *VIOLATED* $line]} {
-    # Scan enable pins are counted apart, since one unbuffered scan_en
-    # net would hide every other slew miss.
-    set pin [lindex $line 0]
-    set kind $check
-    if {$check eq "slew" && ([string match */SE $pin] || $pin eq "scan_en")} {
-      set kind scan_en
-    }
-    dict incr electrical_count "[owner $pin] $kind"
+    continue
+  }
+  if {![string match *VIOLATED* $line]} {
+    continue
+  }
+  # OpenSTA 3.1.0 prints no fanout slack of -1, so the slack is taken from
+  # the limit and the value.
+  if {$check eq "" || ![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(?:-?[0-9.]+\s+)?\(VIOLATED\)$} \
+                          $line -> pin limit value]} {
+    lappend failures "electrical: unparsed line '$line'"
+    continue
+  }
+  set slack [expr {$limit - $value}]
+  if {[get_pins -quiet $pin] eq "" && [get_ports -quiet $pin] eq ""} {
+    lappend failures "electrical: no pin or port $pin"
+    continue
+  }
+  dict incr listed $check
+  set kind $check
+  if {$check eq "slew" && ([string match */SE $pin] || $pin eq "scan_en")} {
+    set kind scan_en
+  }
+  set scope [expr {[dict exists $boundary_pins $pin] ? "boundary" : "inside"}]
+  dict incr electrical_count "$scope [owner $pin] $kind"
+  dict incr electrical_count "$scope total $kind"
+  if {$scope ne "boundary"} {
+    continue
+  }
+  if {![dict exists $boundary_worst $kind] || $slack < [lindex [dict get $boundary_worst $kind] 3]} {
+    dict set boundary_worst $kind [list $pin $limit $value $slack]
   }
 }
 close $stream
-set electrical [open $reports/electrical.rpt w]
-puts $electrical [format "%-12s %8s %12s %8s %12s" level slew capacitance fanout scan_en_slew]
-foreach level [concat $partitions top] {
+
+# Each check's misses as sta counts them, against those parsed
+foreach kind $limit_kinds {
+  set parsed  [expr {[dict exists $listed $kind] ? [dict get $listed $kind] : 0}]
+  set counted [sta::max_${kind}_violation_count]
+  if {$parsed != $counted} {
+    lappend failures "electrical: $parsed $kind misses parsed, sta counts $counted"
+  }
+}
+
+proc electrical_cells {scope level} {
+  global electrical_count has_limit
   set cells {}
   foreach kind {slew capacitance fanout scan_en} {
-    lappend cells [expr {[dict exists $electrical_count "$level $kind"] ? [dict get $electrical_count "$level $kind"] : 0}]
+    if {$kind eq "fanout" && !$has_limit(fanout)} {
+      lappend cells -
+    } elseif {[dict exists $electrical_count "$scope $level $kind"]} {
+      lappend cells [dict get $electrical_count "$scope $level $kind"]
+    } else {
+      lappend cells 0
+    }
   }
-  puts $electrical [format "%-12s %8d %12d %8d %12d" $level {*}$cells]
+  return $cells
+}
+
+set electrical [open $reports/electrical.rpt w]
+puts $electrical "Pins over a limit on nets inside one level, by level (reported, judged by each level's sign-off)"
+puts $electrical ""
+puts $electrical [format "%-12s %8s %12s %8s %12s" level slew capacitance fanout scan_en_slew]
+foreach level [concat $partitions top] {
+  puts $electrical [format "%-12s %8s %12s %8s %12s" $level {*}[electrical_cells inside $level]]
+}
+puts $electrical ""
+puts $electrical [format "Pins over a limit on the %d nets that cross a level boundary, by level (judged here)" \
+                    $boundary_nets]
+puts $electrical ""
+puts $electrical [format "%-12s %8s %12s %8s %12s" level slew capacitance fanout scan_en_slew]
+foreach level [concat $partitions top total] {
+  puts $electrical [format "%-12s %8s %12s %8s %12s" $level {*}[electrical_cells boundary $level]]
+}
+puts $electrical ""
+puts $electrical "Worst pin of each check on the boundary nets"
+puts $electrical ""
+puts $electrical [format "%-14s %6s %9s %9s %9s  %s" check pins limit value slack pin]
+set units           {slew " ps" capacitance " fF" fanout "" scan_en " ps"}
+set boundary_misses {}
+foreach kind {slew capacitance fanout scan_en} {
+  set label [expr {$kind eq "scan_en" ? "scan_en_slew" : $kind}]
+  if {$kind eq "fanout" && !$has_limit(fanout)} {
+    puts $electrical [format "%-14s %6s  %s" $label - "no fanout limit in the Liberty or constraints"]
+    continue
+  }
+  set miss_count [expr {[dict exists $electrical_count "boundary total $kind"] ? \
+                     [dict get $electrical_count "boundary total $kind"] : 0}]
+  if {$miss_count == 0} {
+    puts $electrical [format "%-14s %6d %9s %9s %9s  %s" $label 0 - - - -]
+    continue
+  }
+  lassign [dict get $boundary_worst $kind] pin limit value slack
+  puts $electrical [format "%-14s %6d %9s %9s %9s  %s" $label $miss_count $limit $value \
+                      [format %.[expr {$kind eq "fanout" ? 0 : 1}]f $slack] $pin]
+  set unit [dict get $units $kind]
+  lappend boundary_misses "$label $miss_count (worst $pin $value$unit, limit $limit$unit)"
+}
+if {!$has_limit(fanout)} {
+  puts $electrical ""
+  puts $electrical "Fanout is not judged: no fanout limit in the Liberty or constraints."
 }
 close $electrical
+if {[llength $boundary_misses] > 0} {
+  lappend failures "electrical: pins over their limits on boundary nets, [join $boundary_misses {, }]"
+}
 
 # ----------------------------------------------------------------------------
 # Clock arrival
