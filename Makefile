@@ -225,6 +225,23 @@ $(BUILD_DIR)/msix_bank-eco/1_synth.v: $(ECO_DIR)/patched
 	  > $(BUILD_DIR)/msix_bank-eco/logs/1_synth.log 2>&1 \
 	  || { tail -40 $(BUILD_DIR)/msix_bank-eco/logs/1_synth.log; exit 1; }
 
+# A level of revision B, linked into $(ECO_REVB): its timing model, the
+# flow's final timing and the resolved constraints of each mode and corner
+eco_views = for mode in func shift; do \
+	  for corner in $(FLOW_CORNERS); do \
+	    FLOW_CORNER=$$corner FLOW_VIEW_MODE=$$mode FLOW_VIEW_STAGE=6_final FLOW_VIEW_DIR=views LEVEL=$(1) \
+	      BUILD_DIR=$(ECO_REVB) FLOW_VIEWS=views PYTHONDONTWRITEBYTECODE=1 $(OPENROAD) -exit -no_init \
+	      flow/scripts/views.tcl > $(2)/logs/6_views_$${mode}_$$corner.log 2>&1 \
+	      || { tail -40 $(2)/logs/6_views_$${mode}_$$corner.log; exit 1; }; \
+	    for script in report handoff_sdc; do \
+	      FLOW_MODE=$$mode FLOW_CORNER=$$corner LEVEL=$(1) BUILD_DIR=$(ECO_REVB) FLOW_VIEWS=views \
+	        PYTHONDONTWRITEBYTECODE=1 $(OPENROAD) -exit -no_init flow/scripts/$$script.tcl \
+	        > $(2)/logs/6_$${script}_$${mode}_$$corner.log 2>&1 \
+	        || { tail -40 $(2)/logs/6_$${script}_$${mode}_$$corner.log; exit 1; }; \
+	    done; \
+	  done; \
+	done
+
 # Revision B's bank in layout: the functional patch on the base routed bank
 # (flow/scripts/eco_patch.tcl), its route and the final stage, in
 # $(BUILD_DIR)/msix_bank-eco, which revision B's sign-off configuration
@@ -241,7 +258,8 @@ $(ECO_BANK)/stamps/layout.sha: FLOW_STAMP_INPUTS = $(call flow_settings,msix_ban
   $(call flow_constraints,msix_bank) flow/scripts/eco_patch.tcl flow/scripts/eco_lib.tcl \
   flow/scripts/eco_patch.py flow/scripts/eco_proof.py flow/scripts/eco_neighbours.py \
   flow/scripts/eco_route_held.py flow/scripts/extract.tcl flow/scripts/final.tcl \
-  flow/scripts/report.tcl flow/scripts/image.py flow/scripts/gds.py flow/scripts/views.tcl
+  flow/scripts/report.tcl flow/scripts/image.py flow/scripts/gds.py flow/scripts/views.tcl \
+  flow/scripts/handoff_sdc.tcl
 
 .PHONY: eco-layout
 eco-layout: $(ECO_BANK)/views/msix_bank_SS.lib
@@ -260,12 +278,8 @@ $(ECO_BANK)/views/msix_bank_SS.lib: $(ECO_BANK)/1_synth.v $(BUILD_DIR)/msix_bank
 	  -rd gds_files="$$(sed -n 3p $(ECO_BANK)/6_final.streams)" \
 	  -rd out_file=$(ECO_BANK)/6_final.gds -r flow/scripts/gds.py \
 	  > $(ECO_BANK)/logs/6_gds.log 2>&1 || { tail -40 $(ECO_BANK)/logs/6_gds.log; exit 1; }
-	for corner in $(FLOW_CORNERS); do \
-	  FLOW_CORNER=$$corner FLOW_VIEW_STAGE=6_final FLOW_VIEW_DIR=views LEVEL=msix_bank BUILD_DIR=$(ECO_REVB) \
-	    FLOW_VIEWS=views PYTHONDONTWRITEBYTECODE=1 $(OPENROAD) -exit -no_init flow/scripts/views.tcl \
-	    > $(ECO_BANK)/logs/6_views_$$corner.log 2>&1 || { tail -40 $(ECO_BANK)/logs/6_views_$$corner.log; exit 1; }; \
-	done
-	cp $(ECO_BANK)/6_final.v $(ECO_BANK)/6_final.spef constraints/msix_bank/*.sdc $(ECO_BANK)/views/
+	$(call eco_views,msix_bank,$(ECO_BANK))
+	cp $(ECO_BANK)/6_final.v $(ECO_BANK)/6_final.spef $(ECO_BANK)/views/
 
 # Revision B's top: the base top's layout, unchanged, streamed again with
 # revision B's bank GDS in place of the base bank's, and its timing views
@@ -273,7 +287,8 @@ $(ECO_BANK)/views/msix_bank_SS.lib: $(ECO_BANK)/1_synth.v $(BUILD_DIR)/msix_bank
 ECO_TOP := $(BUILD_DIR)/msix_top-eco
 
 $(ECO_TOP)/stamps/layout.sha: FLOW_STAMP_INPUTS = $(call flow_settings,msix_top) \
-  $(call flow_constraints,msix_top) flow/scripts/gds.py flow/scripts/views.tcl
+  $(call flow_constraints,msix_top) flow/scripts/gds.py flow/scripts/views.tcl flow/scripts/report.tcl \
+  flow/scripts/handoff_sdc.tcl
 
 .PHONY: eco-top-layout
 eco-top-layout: $(ECO_TOP)/views/msix_top_SS.lib
@@ -297,12 +312,8 @@ $(ECO_TOP)/views/msix_top_SS.lib: $(BUILD_DIR)/msix_top/6_final.gds $(BUILD_DIR)
 	ln -sfn $(abspath $(ECO_BANK)) $(ECO_REVB)/msix_bank
 	ln -sfn $(abspath $(ECO_TOP)) $(ECO_REVB)/msix_top
 	ln -sfn $(abspath $(BUILD_DIR)/msix_frontend) $(ECO_REVB)/msix_frontend
-	for corner in $(FLOW_CORNERS); do \
-	  FLOW_CORNER=$$corner FLOW_VIEW_STAGE=6_final FLOW_VIEW_DIR=views LEVEL=msix_top BUILD_DIR=$(ECO_REVB) \
-	    FLOW_VIEWS=views PYTHONDONTWRITEBYTECODE=1 $(OPENROAD) -exit -no_init flow/scripts/views.tcl \
-	    > $(ECO_TOP)/logs/6_views_$$corner.log 2>&1 || { tail -40 $(ECO_TOP)/logs/6_views_$$corner.log; exit 1; }; \
-	done
-	cp $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef constraints/msix_top/*.sdc $(ECO_TOP)/views/
+	$(call eco_views,msix_top,$(ECO_TOP))
+	cp $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef $(ECO_TOP)/views/
 
 # The function checks of revision B's bank and top
 eco-bench: eco-rtl
@@ -371,4 +382,10 @@ HANDOFF_DIR := $(BUILD_DIR)/handoff
 
 .PHONY: handoff
 handoff: gds views eco-layout .WAIT eco-top-layout
-	flow/scripts/handoff.sh $(BUILD_DIR) $(HANDOFF_DIR)
+	STA=$(STA) flow/scripts/handoff.sh $(BUILD_DIR) $(HANDOFF_DIR)
+
+# The hand-off constraints check must fail on copies with a budget moved, a
+# register that does not exist and a file missing.
+.PHONY: handoff-sdc-bad
+handoff-sdc-bad:
+	BUILD_DIR=$(BUILD_DIR) STA=$(STA) tests/cases/handoff_sdc/run.sh

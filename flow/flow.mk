@@ -102,7 +102,7 @@ $(BUILD_DIR)/$(1)/stamps/pdn.sha:       FLOW_STAMP_INPUTS = $$(call pdn_inputs,$
 $(BUILD_DIR)/$(1)/stamps/gplace.sha:    FLOW_STAMP_INPUTS = $$(call gplace_inputs,$(1))
 $(BUILD_DIR)/$(1)/stamps/dplace.sha:    FLOW_STAMP_INPUTS = $$(call dplace_inputs,$(1))
 $(BUILD_DIR)/$(1)/stamps/abstract.sha:  FLOW_STAMP_INPUTS = $$(call views_inputs,$(1))
-$(BUILD_DIR)/$(1)/stamps/views.sha:     FLOW_STAMP_INPUTS = $$(call views_inputs,$(1))
+$(BUILD_DIR)/$(1)/stamps/views.sha:     FLOW_STAMP_INPUTS = $$(call views_inputs,$(1)) flow/scripts/handoff_sdc.tcl
 $(BUILD_DIR)/$(1)/stamps/eco.sha:       FLOW_STAMP_INPUTS = $$(call eco_inputs,$(1))
 $(BUILD_DIR)/$(1)/stamps/cts.sha:       FLOW_STAMP_INPUTS = $$(call cts_inputs,$(1))
 $(BUILD_DIR)/$(1)/stamps/grt.sha:       FLOW_STAMP_INPUTS = $$(call grt_inputs,$(1))
@@ -178,13 +178,15 @@ $(BUILD_DIR)/$(1)/6_final.odb: $(BUILD_DIR)/$(1)/6_4_eco.odb $(BUILD_DIR)/$(1)/s
 $(BUILD_DIR)/$(1)/6_final.gds: $(BUILD_DIR)/$(1)/6_final.odb $(BUILD_DIR)/$(1)/stamps/gds.sha $(3)
 	$$(call flow_gds,$(1))
 
-# Hand-off views of the routed level: abstract, a timing model of each
-# corner, netlist, parasitics and constraints
+# Hand-off views of the routed level: abstract, a timing model and the
+# constraints as the timer resolved them for each mode and corner, netlist
+# and parasitics
 $(BUILD_DIR)/$(1)/views/$(1)_SS.lib: $(BUILD_DIR)/$(1)/6_final.odb $(BUILD_DIR)/$(1)/stamps/views.sha
-	$$(foreach corner,$(FLOW_CORNERS),$$(call flow_tcl,$(1),views,6_views_$$(corner),\
-	  FLOW_CORNER=$$(corner) FLOW_VIEW_STAGE=6_final FLOW_VIEW_DIR=views) &&) true
+	$$(foreach mode,func shift,$$(foreach corner,$(FLOW_CORNERS),$$(call flow_tcl,$(1),views,6_views_$$(mode)_$$(corner),\
+	  FLOW_CORNER=$$(corner) FLOW_VIEW_MODE=$$(mode) FLOW_VIEW_STAGE=6_final FLOW_VIEW_DIR=views) &&)) true
+	$$(foreach mode,func shift,$$(foreach corner,$(FLOW_CORNERS),$$(call flow_tcl,$(1),handoff_sdc,6_sdc_$$(mode)_$$(corner),\
+	  FLOW_MODE=$$(mode) FLOW_CORNER=$$(corner)) &&)) true
 	cp $(BUILD_DIR)/$(1)/6_final.v $(BUILD_DIR)/$(1)/6_final.spef $(BUILD_DIR)/$(1)/views/
-	cp constraints/$(1)/*.sdc $(BUILD_DIR)/$(1)/views/
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-gplace $(1)-dplace $(1)-abstract $(1)-views
 .PHONY: $(1)-check-gplace $(1)-check-floorplan $(1)-cts $(1)-grt $(1)-drt $(1)-eco $(1)-final $(1)-gds

@@ -65,12 +65,14 @@ proc eco_cell_changes {before} {
 # reported.
 set eco_buffer_steps {BUFx2 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f}
 
-# A partition's or a macro's pin has no slew limit of its own, so only the
-# cells' pins count.
+# An SRAM's pin has no slew limit of its own, so only the cells' and the
+# partitions' pins count.
 proc eco_net_slew {net} {
+  global partition_levels
   set worst 0.0
   foreach pin [get_pins -quiet -of_objects $net] {
-    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+    set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+    if {[$master isBlock] && [$master getName] ni $partition_levels} {
       continue
     }
     set worst [expr {max($worst, [get_property $pin slew_max])}]

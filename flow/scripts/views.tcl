@@ -9,6 +9,10 @@ source flow/scripts/load.tcl
 set corner $::env(FLOW_CORNER)
 set stage  $::env(FLOW_VIEW_STAGE)
 set out    $build/$::env(FLOW_VIEW_DIR)
+set mode   func
+if {[info exists ::env(FLOW_VIEW_MODE)]} {
+  set mode $::env(FLOW_VIEW_MODE)
+}
 file mkdir $out
 
 read_db $build/$stage.odb
@@ -26,7 +30,7 @@ if {$stage eq "6_final"} {
 # The model must not fold the input driver into its arcs, or the top would
 # see every input path one driver too slow and hold one driver too good.
 set ::writing_timing_views 1
-read_sdc constraints/$level/func.sdc
+read_sdc constraints/$level/$mode.sdc
 
 if {$stage eq "6_final"} {
   read_spef $build/6_final.spef
@@ -38,7 +42,38 @@ if {$stage eq "6_final"} {
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
-write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
+set model_name ${level}_$corner
+if {$mode ne "func"} {
+  set model_name ${level}_${mode}_$corner
+}
+write_timing_model -library_name $model_name -cell_name $level $out/$model_name.lib
+
+# ----------------------------------------------------------------------------
+# Port limits
+# ----------------------------------------------------------------------------
+# The model carries no limits of its own, so a parent neither sees nor repairs
+# the nets that it joins to the level's ports: in run R10 the top drove every
+# bank's disp_ inputs across the die from one buffer, up to 794 ps of slew in
+# flat timing, and its own sign-off read none. Every input takes the cells'
+# slew limit, and every output the 4 fF load of the level's constraints, which
+# the level's own timing assumed.
+set port_load_ff 4
+set channel [open $out/$model_name.lib]
+set text    [read $channel]
+close $channel
+set inputs  [regsub -all {\n( *)direction : input;} $text \
+  "\n\\1direction : input;\n\\1max_transition : $max_slew_ps;" text]
+set outputs [regsub -all {\n( *)direction : output;} $text \
+  "\n\\1direction : output;\n\\1max_capacitance : $port_load_ff;" text]
+if {$inputs == 0 || $outputs == 0} {
+  error "$model_name.lib: $inputs input and $outputs output directions found"
+}
+set channel [open $out/$model_name.lib w]
+puts -nonewline $channel $text
+close $channel
+if {$mode ne "func"} {
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Boundary register latency
