@@ -24,12 +24,15 @@ Every view is built by make under ``build/`` from a clean checkout, and none
 is committed. ``make handoff`` builds every level of both revisions and then
 copies their views into ``build/handoff/base/<level>/`` and
 ``build/handoff/eco/<level>/``. It stops, and copies nothing, if any file is
-missing or empty. Each revision's folder also holds ``manifest.sha256``, the
-SHA-256 checksum of every file in it, which ``sha256sum -c manifest.sha256``
-checks from inside that folder. Every build step, revision B's too, is a
-file target that runs again only when the content of its inputs changes, so
-``make handoff`` after ``make signoff`` in the same build folder copies the
-databases that the sign-off run judged.
+missing or empty. It then times every level of both revisions from the
+copied files alone in each mode and corner (section 2.7), and it fails
+without writing the checksum lists if a worst slack differs from the flow's
+own by more than 0.5 ps. Each revision's folder also holds
+``manifest.sha256``, the SHA-256 checksum of every file in it, which
+``sha256sum -c manifest.sha256`` checks from inside that folder. Every build
+step, revision B's too, is a file target that runs again only when the
+content of its inputs changes, so ``make handoff`` after ``make signoff`` in
+the same build folder copies the databases that the sign-off run judged.
 
 Each revision's folder also holds ``doc/`` with the register
 specification (the ring's register map, the same in both revisions), the
@@ -59,8 +62,10 @@ netlist   <level>.v               <level>/views/6_final.v          make <level>-
 SPEF      <level>_SS.spef,        <level>/views/6_final.spef       make <level>-views
           <level>_TT.spef,        (one file for every corner)
           <level>_FF.spef
-SDC       func.sdc, shift.sdc,    <level>/views/func.sdc,          make <level>-views
-          common.sdc              shift.sdc, common.sdc
+SDC       <level>_<mode>_         <level>/views/<level>_<mode>_    make <level>-views
+          <corner>.sdc, for func  <corner>.sdc
+          and shift at SS, TT
+          and FF
 ========  ======================  ===============================  =====================
 
 Revision B's files are copied from the folders of the following table. The
@@ -120,8 +125,25 @@ FF      0.77 V   0 C
 The views are written without driving cells on the inputs, because
 write_timing_model counts the clock port's driver into every arc. The kit's
 SRAMs have a typical-only Liberty, which the constraints derate by 10% at
-every corner, so every arc that passes through an SRAM is an estimate. Mode
-shift has no Liberty view, and it is timed from the netlist and the SDC.
+every corner, so every arc that passes through an SRAM is an estimate.
+
+Every view carries the electrical limits of its level's ports, as the
+following table shows. A parent that reads the view, such as the top's
+repair and its sign-off, therefore judges the nets that it joins to the
+level's pins. The views of run R10 carried no limits, so the top's repair
+and sign-off saw none on those nets (section 4).
+
+=======  ===============  ======  ====================================
+Ports    Limit            Value   Source
+=======  ===============  ======  ====================================
+inputs   max_transition   320 ps  the slew limit of the kit's cells
+outputs  max_capacitance  4 fF    the load in the level's constraints
+=======  ===============  ======  ====================================
+
+Mode shift has a model of its own at each corner,
+``<level>/views/<level>_shift_<corner>.lib``, with the same limits. The
+hand-off carries the func models only, and mode shift is timed from the
+netlist, the SPEF and the shift SDC.
 
 2.5 Netlist
 -----------
@@ -145,39 +167,70 @@ the path of its instance (``read_spef -path u_bank2 msix_bank_SS.spef``).
 2.7 SDC
 -------
 
-func.sdc and shift.sdc are the constraints of the two modes. Each sets the
-core clock period and the value of scan_en, then sources common.sdc from its
-own folder, so the three files must stay together. common.sdc sources the
-sign-off command's sdc.tcl, which sets every port budget against the register
-clock pin nearest the mean clock arrival. The constraints therefore load only
-in OpenROAD or OpenSTA on a machine where that command is installed. On a
-routed netlist the Tcl variable ``::clock_tree_built`` must be set to 1
-before they are read, so that the clocks are propagated. With
-``::writing_timing_views`` set to 1 they leave out the input driving cells,
-as for the Liberty views.
+Each level has one SDC file for each mode and corner,
+``<level>_<mode>_<corner>.sdc``. It is written by OpenSTA (write_sdc) from
+the final database, after the flow's constraints of that mode have been
+read there with the corner's Liberty, the extraction and propagated clocks.
+It holds the clocks, their uncertainty, the derates, the mode's case
+values, the input drivers and output loads, and every port budget as a
+plain delay against a named register clock pin (``-reference_pin``), the
+one nearest the mean clock arrival at that corner. The units (ps and fF)
+are stated after ``current_design``. The file sources nothing and needs no
+Tcl variable, so it loads in a bare OpenSTA session with the kit's Liberty,
+the SRAMs' Liberty, the hand-off Liberty of the partitions (for msix_top),
+the netlist and the SPEF. The reference pin can differ between corners, so
+each file serves its own corner only.
+
+``make handoff`` reads every copied file in such a session and compares its
+worst setup and hold slack with the flow's final timing of the same level,
+mode and corner. Any message while the views are read, or a difference
+above 0.5 ps, fails it. Tried on copies of run R10's final databases, the
+two agreed to 0.0 ps at every level, revision, mode and corner.
+
+The flow's own constraints (``constraints/<level>/func.sdc``, ``shift.sdc``
+and ``common.sdc``) are not handed off. They source the sign-off command's
+sdc.tcl to place the port budgets and load only where that command is
+installed. Run R10's hand-off carried these files in place of the written
+ones.
 
 2.8 Status
 ----------
 
-The sign-off state of each level is given in the following table. Each run
-is named with its record under ``runs/``.
+Every level of both revisions was built and run through the sign-off
+command in one ``make signoff`` from a clean checkout of commit a89d5d0 (run
+R10, release 1.0). The sign-off state of each level is given in the following
+table, with the worst setup slack at SS and hold slack at FF in the sign-off
+command. Each run is named with its record under ``runs/``.
 
-=============  ========  ======================================================  ===================
+=============  ========  ======================================================  =====================
 Level          Revision  Sign-off command                                        Run
-=============  ========  ======================================================  ===================
-msix_bank      base      SIGNOFF PASS                                            R6 (route_r6.rst)
-msix_frontend  both      SIGNOFF PASS                                            R7 (route_r7.rst)
-msix_top       base      SIGNOFF OPEN on the IR drop alone, a tool item. The     R7 (route_r7.rst)
-                         top's own share stands in for it (0.783% against
-                         1.5%, ``make top-ir``).
-msix_bank      B         SIGNOFF FAIL, equivalence and timing (section 9.4)      E3 (eco_e3.rst)
-msix_top       B         stopped before the end, since its bank is not           E3 (eco_e3.rst)
-                         equivalent
-=============  ========  ======================================================  ===================
+=============  ========  ======================================================  =====================
+msix_bank      base      SIGNOFF PASS, setup +1.8 ps, hold +3.9 ps               R10 (route_r10.rst)
+msix_frontend  both      SIGNOFF PASS, setup +8.6 ps, hold +3.5 ps               R10 (route_r10.rst)
+msix_top       base      SIGNOFF OPEN on the IR drop alone, a tool item, with    R10 (route_r10.rst)
+                         setup +16.9 ps and hold +11.6 ps. The top's own share
+                         stands in for the IR drop (0.783% against 1.5%,
+                         ``make top-ir``).
+msix_bank      B         SIGNOFF PASS, setup +4.1 ps, hold +3.7 ps,              R10 (route_r10.rst)
+                         equivalence with revision B's RTL included
+msix_top       B         SIGNOFF OPEN on the IR drop alone, the same tool        R10 (route_r10.rst)
+                         item, with setup +16.9 ps and hold +11.6 ps. Its
+                         share is 0.783% (``make eco-checks``).
+=============  ========  ======================================================  =====================
 
-Flat timing across the levels passes on the base revision's final netlists,
-with 15.5 ps of skew between the partitions at SS against 30 ps, setup
-+5.5 ps and hold +4.1 ps (run R7). It has not been run on revision B.
+Flat timing across the levels passes on the final netlists of both
+revisions in func and shift at SS and FF (run R10). The worst setup slack is
++1.9 ps in the base revision and +1.4 ps in revision B, the worst hold slack
++4.1 ps in both, and the skew between the partitions' boundary registers is
+14.0 ps at SS against 30 ps.
+
+Run R10's flat timing reported slew, capacitance and fanout by level without
+judging them. It listed 236 pins over the 320 ps slew limit at SS and 184
+at FF, every one the input of a partition's port buffer, with the worst,
+793.7 ps, in u_bank3 (revision B 237, 183 and 792.4 ps). Flat timing now
+judges slew, capacitance and fanout at every pin of a net that crosses a
+level boundary, and it fails on any miss, so it fails on run R10's
+netlists. The top's boundary buffers (section 4) serve these nets.
 
 3 Clocks and resets
 ===================
@@ -231,8 +284,19 @@ ports are timed only in mode shift, with 7 ns outside the block (70% of the
 
 The partitions' constraints budget their ports at 70% of the period outside
 the partition, and their reset input at 40% (design specification,
-section 11). These budgets serve the top's own flat timing. The chip never
-drives a partition port.
+section 11). They also assume a BUFx4_ASAP7_75t_R driving every input and
+4 fF on every output, and the partitions' Liberty views carry the matching
+limits (section 2.4). These budgets serve the top's own flat timing. The
+chip never drives a partition port.
+
+The top drives every partition input except the clock from a
+BUFx4_ASAP7_75t_R of its own just outside the pin, the driver that the
+partition's constraints assume. A net whose only load is the pin and whose
+driver stands within 10 um keeps that driver, which is the case of the top's
+port buffers beside the front end. The net between the buffer and the pin
+is dont_touch, and the top's repair builds the repeater tree of each disp\_
+bit in the strip above the banks. In run R10 one buffer of the top drove
+each disp\_ bit to all four banks (section 2.8).
 
 5 Transaction-layer ordering
 ============================
@@ -320,16 +384,19 @@ top and 1.5% in each partition. The chip's own drop to the M7 pins comes on
 top of that.
 
 The macros draw 52.2 mW at full load (eight SRAMs of 12.8 mW in all in each
-bank, and 1.0 mW in the front end). The block draws 153.6 mW at TT in the
-sustained workload of its testbench (run R7), an estimate that rests on the
-SRAMs' given powers.
+bank, and 1.0 mW in the front end). The block draws 153.7 mW at TT in the
+sustained workload of its testbench in the sign-off command (run R10). The
+figure is an estimate that errs high, because the command adds the
+specification's full-load SRAM powers to the power that the SRAMs' own
+typical-only Liberty gives them. The SRAMs account for 138.8 mW of it, and
+the logic and clock networks of every level for 14.9 mW.
 
 8 Scan
 ======
 
 The block has full scan in 24 chains, each within one partition and one clock
 domain, as the following table shows with the lengths of the base revision
-(run R6). In mode shift, scan_en is high and both clocks run at 10 ns. In
+(run R10). In mode shift, scan_en is high and both clocks run at 10 ns. In
 mode func, scan_en must be held low.
 
 ==============  ========================  ==========  ==============
@@ -378,13 +445,15 @@ base bank's routed database, before fill, with the RTL change as a patch in
 term, and is proven equal to revision B's netlist on every register input.
 It adds 15 cells (two flops, nine logic cells and four hold buffers),
 removes one and moves none, against the goal of at most 300 cells added and
-moved in each bank (run E4). The two new flops (u_decide.e7_replay_near and
-u_decide.e8_replay_sent) take existing clock leaves and join chain 2 of the
-bank, which grows from 1,033 to 1,035 flops with its polarity unchanged. The
-clock tree's cells, the macros, the pins, the outline and the supply wires
-are those of the base revision. Every signal net of the bank is routed
-again, because a route of the changed nets alone has not come clean (runs
-E3 and E4).
+moved in each bank (runs E4 and R10). The two new flops
+(u_decide.e7_replay_near and u_decide.e8_replay_sent) take existing clock
+leaves and join chain 2 of the bank, which grows from 1,033 to 1,035 flops
+with its polarity unchanged. The clock tree's cells, the macros, the pins,
+the outline and the supply wires are those of the base revision
+(section 9.4). Every signal net of the bank is routed again along the base's
+guides, with the untouched clock nets kept, because a route of the changed
+nets alone has not come clean (runs E3 and E4). The sign-off command counts
+12,246 nets rerouted (run R10).
 
 Revision B's top is the base top's layout, unchanged, streamed again with
 revision B's bank GDS. Its timing views are written again against revision
@@ -400,7 +469,8 @@ checked.
 =============  ========================================  ======================================
 Level          Different from the base                   Same as the base
 =============  ========================================  ======================================
-msix_bank      database, GDS, Liberty, netlist, SPEF     LEF, SDC
+msix_bank      database, GDS, Liberty, netlist, SPEF,    LEF
+               SDC (reference pins)
 msix_frontend  none                                      every file
 msix_top       GDS, Liberty                              database, LEF, netlist, SPEF, SDC
 =============  ========================================  ======================================
@@ -412,9 +482,19 @@ must take every file of one revision from that revision's folder.
 9.4 Status
 ----------
 
-Revision B's bank is signed off (run E4): SIGNOFF PASS, equivalence with
-revision B's RTL and netlist included. Revision B's top passes every check
-of the sign-off command but the IR drop, which stands as the same tool item
-as the base top's, and the project's own checks pass on revision B (run
-R9). Neither revision has yet been built and signed off in one run from a
-clean checkout, which release 1.0 needs.
+Revision B's bank is signed off: SIGNOFF PASS, equivalence with revision
+B's RTL included. Revision B's top passes every check of the sign-off
+command but the IR drop, which stands as the same tool item as the base
+top's, and the project's own checks pass on revision B. Both revisions
+were built and run through the sign-off command in one ``make signoff`` from
+a clean checkout in run R10, the run of release 1.0 (section 2.8).
+
+The sign-off command's frozen table keeps the clock tree, the placement
+(macros included), the pins, the pin order, the ports and the outline of
+revision B's bank as in the base bank. It has no key for the supply grid.
+The grid is covered by the project's frozen compare in the ECO stage, which
+compares every supply wire and via of revision B's bank with the base bank
+by layer and box and fails on any difference. ``make eco-grid-bad`` shows
+it failing on a copy of the base bank with one VDD strap on M5 moved by
+0.048 um. In run R10 the compare counted the shapes of each supply net, and
+the counts were equal.

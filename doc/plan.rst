@@ -412,7 +412,8 @@ block           68,810  21,209  545          10,879.3         33
 The design is smaller than estimated, 68,810 cells against 110,000. The flops
 are near their estimates and the logic cells are fewer. No cell is added to
 reach the estimate. The outlines of section 8.1 were sized from the
-synthesized areas at RTL freeze and hold the netlists of run R6 below 54%.
+synthesized areas at RTL freeze and hold the netlists of run R6 below 54%,
+as section 8.1 counts utilization.
 
 8 Floorplan
 ===========
@@ -464,20 +465,28 @@ u_bank3 are plain, and no channel is wider than 10 um. The front end stands
 4.374 um wide on its west side and 4.212 um wide on its east side hold the
 port buffers of the event ports and of the request ports.
 
-The frozen outlines are compared with the synthesized areas of run R6 in the
-following table. Utilization counts cells and macros over the core, which the
-uncut rows fill exactly. At synthesis the cells are those of the netlist. At
-the floorplan they include the scan flops that replace the plain ones, the
-taps and the end caps, which is how the outlines were sized.
+Utilization at RTL freeze is the area of the cells of the synthesized
+netlist, before the scan swap and without taps and end caps, plus the area
+of the macros, over the frozen core, which the uncut rows fill exactly.
+Cell and macro areas are those of the LEF views. This is the figure that
+``make targets`` holds to the specification's 54% in each partition. The
+outlines were sized on a wider count, the placed cells at the floorplan,
+which include the scan flops that replace the plain ones, the taps and the
+end caps. Both counts are given in the following table for the netlists
+of run R6.
 
-=============  ==========  ===============  ===========  ============  ===========
-Level          Stage       Core (um)        Cells (um2)  Macros (um2)  Utilization
-=============  ==========  ===============  ===========  ============  ===========
-msix_bank      synthesis   71.982 x 175.77  2,085.8      4,309.2       50.5%
-msix_bank      floorplan   71.982 x 175.77  2,434.9      4,309.2       53.3%
-msix_frontend  synthesis   67.986 x 67.77   1,907.0      234.1         46.5%
-msix_frontend  floorplan   67.986 x 67.77   2,204.0      234.1         52.9%
-=============  ==========  ===============  ===========  ============  ===========
+=============  ===============  =====================  ===========  ============  ===========
+Level          Core (um)        Count                  Cells (um2)  Macros (um2)  Utilization
+=============  ===============  =====================  ===========  ============  ===========
+msix_bank      71.982 x 175.77  at RTL freeze          2,085.8      4,309.2       50.5%
+msix_bank      71.982 x 175.77  floorplan, for sizing  2,434.9      4,309.2       53.3%
+msix_frontend  67.986 x 67.77   at RTL freeze          1,907.0      234.1         46.5%
+msix_frontend  67.986 x 67.77   floorplan, for sizing  2,204.0      234.1         52.9%
+=============  ===============  =====================  ===========  ============  ===========
+
+``make targets`` read the same 50.5% and 46.5% on the final databases of run
+R10. The floorplan check (``make check-floorplan``, in CI for the bank)
+holds the placed level's cells, taps and macros within 54% as well.
 
 The top's own logic has two main regions. A strip runs along the banks' north
 edges, from y = 178.70 um to the notch at y = 198.99 um, and holds the merge,

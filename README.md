@@ -47,9 +47,11 @@ Open items (`signoff/pending`):
 - `msix_top-eco:ir`: the same tool item on revision B's top; its share
   0.783% and 0.782% (`make eco-checks`).
 
-Other open work, not on the pending list: revision B's bank is routed again
-along the base's guides with its untouched clock nets kept, since three ways
-of routing the changed nets alone did not come clean (`runs/eco_e4.rst`).
+Other open work, not on the pending list: every signal net of revision B's
+bank is routed again along the base's guides with its untouched clock nets
+kept (12,246 nets rerouted in the sign-off command, run R10), since three
+ways of routing the changed nets alone did not come clean
+(`runs/eco_e4.rst`).
 
 Netlist freeze: the base revision's netlists are frozen at commit a89d5d0,
 whose `make` rebuilds the routed bank database that revision B starts from
@@ -79,20 +81,44 @@ is at commit a89d5d0; B is revision B.
 | Uncertainty | 33 ps setup, 8 ps hold | in the constraints of every level and mode | early sign-off in CI |
 | Port budgets | events 600 ps, transaction layer 450 ps, ring 4 ns | in the top's constraints | early sign-off in CI |
 | SLVT share | <= 35% of cells | bank 0.0%, front end 2.1%, top 5.3%, whole block 1.0% (final databases, both revisions) | R10 (`make targets`) |
-| Partition utilization at RTL freeze | 54% | bank 53.3%, front end 52.9% (cells after the scan swap, taps and macros over the core rows) | R6, 25f781d |
+| Partition utilization at RTL freeze | 54% | bank 50.5%, front end 46.5% (synthesized cells and macros over the frozen core, as the design specification, section 8.1, defines it) | R10 (`make targets`) |
 | Outline (die area goal) | bank 12,711 um2, front end 4,661 um2, top 83,300 um2 | bank 12,710.9, front end 4,660.7, top 83,300 um2; every goal passes in both revisions (sign-off command) | R10 |
 | Channels between partitions | <= 10 um | 4.896, 9.648 and 4.896 um; the strip (20.3 um) holds top logic | R10 (`make targets`) |
 | Static IR drop | 1.5% per partition, 1.5% top | bank 0.381% (B 0.383%), front end 1.235% at their M6 crossings (sign-off command); top 0.783% in both revisions by `make top-ir` (the command reads 5.34% at one node of a bank's pin, a tool item); estimates on the SRAMs' given powers | R10 |
 | Routing layers | partitions M1-M5, top M1-M7 | every level routed within them, no router violation | R10 |
 | Size (estimate) | about 110,000 placed cells, 33 SRAMs | 95,528 cells in the final databases (banks counted four times), 33 SRAMs; 68,810 cells synthesized: bank 13,004 at depth 20, front end 12,107, top 4,687 | R10; R6, 25f781d |
-| Power, sustained workload | reported | bank 35.10 mW, front end 10.29 mW at TT; 153.7 mW for the block; B the same to 0.01 mW (estimates on the SRAMs' given powers) | R10 |
+| Power, sustained workload | reported | bank 35.10 mW, front end 10.29 mW at TT; 153.7 mW for the block; B the same to 0.01 mW (estimates that err high, split below) | R10 |
 | DRC and LVS | clean | every level of both revisions clean in the sign-off command (its deck on 173 of 864 windows at the top, 36 windows in each partition) | R10 |
-| ECO revision | one message when a replay and an event meet; at most 300 cells added or moved a bank | specified; one message at distances 1 and 2 in every bank in the testbench; models checked; in layout 15 cells added, one removed, none of the others moved (goal 300), equivalence with revision B's RTL and frozen clock tree, macros, pins and grid in the sign-off command | E1, 076b21e; R10 |
+| ECO revision | one message when a replay and an event meet; at most 300 cells added or moved a bank | specified; one message at distances 1 and 2 in every bank in the testbench; models checked; in layout 15 cells added, one removed, none of the others moved (goal 300), equivalence with revision B's RTL and frozen clock tree, placement, pins and outline in the sign-off command; supply grid unchanged in the ECO stage's own frozen compare | E1, 076b21e; R10 |
 
 The design comes out at 87% of the placed-cell estimate (95,528 of about
 110,000) with the queue depth at 20, the largest accepted depth; the flops
 are near their estimates and the logic cells are fewer. No cell was added to
 reach a size.
+
+The sign-off command computes each level's power at TT with the testbench's
+sustained workload, and then adds the specification's full-load power of
+each SRAM (`power.macro_mw` in the locked limits: 2.0 mW a 256x64, 1.2 mW a
+256x34, 1.0 mW for the 64x64) to the power that the SRAMs' own Liberty
+already gives them. The SRAM part is therefore counted twice, and the SRAM
+views are typical-only abstract models, so the SRAM parts and the totals
+below are estimates that err high. The split of run R10 is given in the
+following table (sign-off command, power groups). Logic is the sequential
+and combinational cells, and clock the clock network's cells. The top's
+whole-block figure holds the four banks and the front end at their own
+totals.
+
+| Level | SRAM (Liberty + specification) | Logic | Clock | Total |
+|---|---|---|---|---|
+| msix_bank | 33.20 mW (20.40 + 12.80), estimate | 0.90 mW | 1.00 mW | 35.10 mW, estimate |
+| msix_frontend | 5.97 mW (4.97 + 1.00), estimate | 2.14 mW | 2.18 mW | 10.29 mW, estimate |
+| msix_top, own cells | none | 1.11 mW | 1.87 mW | 2.98 mW |
+| msix_top, whole block | 138.78 mW, estimate | 6.85 mW | 8.03 mW | 153.66 mW, estimate |
+| msix_bank-eco | 33.20 mW (20.40 + 12.80), estimate | 0.90 mW | 1.00 mW | 35.10 mW, estimate |
+| msix_top-eco, whole block | 138.78 mW, estimate | 6.84 mW | 8.03 mW | 153.65 mW, estimate |
+
+A bank's eight SRAMs thus count 33.20 mW against the specification's
+12.8 mW at full load.
 
 ## Layout of the repository
 
@@ -130,26 +156,50 @@ sign-off of every level.
 | `make <level>-<stage>` | one level through one stage: `synth`, `floorplan`, `pdn`, `gplace`, `dplace`, `cts`, `grt`, `drt`, `eco`, `final`, `gds`, `views` |
 | `make check-floorplan` | the floorplan and scan check on every placed level |
 | `make abstract` | the partitions' abstracts from placement, which the top is placed against |
-| `make views` | hand-off views of every routed level: LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make views` | hand-off views of every routed level: LEF, Liberty of each mode and corner with the ports' slew and load limits, netlist, SPEF, and an SDC of each mode and corner written from the final database |
 | `make scan` | scan shift through every chain of the flat netlist (`make scan-cut` must fail) |
-| `make flat-timing` | flat timing of the top with every partition's netlist (stage set by `FLAT_STAGE`) |
+| `make flat-timing` | flat timing of the top with every partition's netlist (stage set by `FLAT_STAGE`); fails on a slew, capacitance or fanout miss at any pin of a net that crosses a level boundary |
 | `make targets` | utilization, channel and SLVT targets on every level (`make targets-bad` must fail on each) |
 | `make top-ir` | the top's share of the static IR drop, from its M7 pins to the partitions' V5 vias (`make top-ir-bad` must fail) |
 | `make eco-rtl`, `make eco-synth`, `make eco-bench` | revision B's RTL (the patches of `eco/` on a copy), its synthesized bank, and its function checks |
 | `make eco-layout`, `make eco-top-layout` | revision B's bank patched on the base routed bank, routed whole, to GDS and views; the base top streamed again with it, and its timing views written against it |
 | `make eco-checks` | the scan flush, flat timing, targets, the top's IR share and the four-state run on revision B's final databases |
-| `make handoff` | every level of both revisions built, then its database, GDS, LEF, Liberty, netlist, SPEF and SDC collected in `build/handoff/base` and `build/handoff/eco` with the register, interface and integration documents, each with a checksum list (integration notes, section 2); after `make signoff` it only copies |
+| `make eco-grid-bad` | the ECO stage's frozen compare on a copy of the base bank with one VDD strap on M5 moved by 0.048 um, which it must fail |
+| `make handoff` | every level of both revisions built, then its database, GDS, LEF, Liberty, netlist, SPEF and SDC collected in `build/handoff/base` and `build/handoff/eco` with the register, interface and integration documents; each level's copied SDC then read with its Liberty, netlist and SPEF in a bare OpenSTA session at each mode and corner, failing if the worst setup or hold differs from the flow's final timing by more than 0.5 ps; then a checksum list for each revision (integration notes, section 2); after `make signoff` it builds nothing |
 | `make signoff` | every level of both revisions to GDS and views, the sign-off command on each, then the scan flush, flat timing, targets, the top's IR share and the four-state run on each revision |
 
 The sign-off command does not trace scan chains, time the hierarchy flat or
 measure utilization, channels and the SLVT share; the project's own scripts
 above do. Its IR-drop analysis of the top puts each partition's power on one
 node (a tool item in `signoff/pending`), so `make top-ir` stands in for the
-top's share. The stage `eco` lists the true misses of each mode on the
-routed database's extraction, repairs each hold miss with the level's margin
-plus the amount by which the repair's own parasitic estimate reads it better
-than the extraction, routes the level again along its guides with the
-untouched clock nets kept, and drops a repair whose route leaves a marker, so
-that sign-off sees the miss.
+top's share. Its `[frozen]` table for revision B's bank keeps the clock
+tree, placement, pins, pin order, ports and outline, and has no key for the
+supply grid. The grid is checked by the project's frozen compare in the ECO
+stage (`flow/scripts/eco_patch.py`), which compares every supply wire and
+via of revision B's bank with the base bank by layer and box and fails on
+any difference. `make eco-grid-bad` shows it failing. In run R10 that
+compare counted the shapes of each supply net.
+
+The stage `eco` lists the true misses of each mode on the routed database's
+extraction, repairs each hold miss with the level's margin plus the amount
+by which the repair's own parasitic estimate reads it better than the
+extraction, routes the level again along its guides with the untouched clock
+nets kept, and drops a repair whose route leaves a marker, so that sign-off
+sees the miss.
+
+The partitions' timing views carry their ports' limits, 320 ps of slew on
+every input (the cells' limit) and 4 fF on every output (the load of the
+partitions' constraints), so the top's repair and sign-off judge the nets
+between levels. Before its repair the top drives every partition input but
+the clock from a BUFx4_ASAP7_75t_R of its own just outside the pin, the
+driver that the partitions' constraints assume. A net whose only load is
+that pin and whose driver stands within 10 um keeps that driver (the port
+buffers beside the front end). The net between buffer and pin is
+dont_touch, and repair builds the repeater tree of the disp_ bus in the
+strip above the banks. In run R10 one buffer drove each disp_ bit to all
+four banks, and flat timing, which then reported slew without judging it,
+listed 236 pins over 320 ps at SS and 184 at FF, the worst 793.7 ps in
+u_bank3. Flat timing now fails on any such miss at a pin of a net that
+crosses a level boundary.
 
 Build outputs go to `build/`.
