@@ -514,7 +514,17 @@ if {[llength $partition_clocks] > 0} {
   adopt_fence_cells
   detailed_placement
   estimate_parasitics -placement
-  repair_clock_nets
+
+  # The wires to the partitions take the level's cap too. Left to the
+  # repair's own length, the branch to the front end ran 132 um unrepeated
+  # along the strip, and global routing once put 114 um of its trunk on M2
+  # and M3: the front end's clock came 49 ps later after extraction than in
+  # run R10, and hold at its inputs missed by 5.7 ps at FF.
+  if {[info exists clock_max_wire_um]} {
+    repair_clock_nets -max_wire_length $clock_max_wire_um
+  } else {
+    repair_clock_nets
+  }
   adopt_fence_cells
   detailed_placement
 }

@@ -94,6 +94,22 @@ global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_repair_args
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+
+# A level may give the partitions' inputs a hold margin of their own. The
+# second repair sees only those inputs, and the exceptions that hide the
+# other ends go again before the stage's reports.
+if {$partition_input_hold_margin > 0 && [llength $partition_levels] > 0} {
+  set other_ends [all_outputs]
+  foreach pin [all_registers -data_pins] {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] getName] ni $partition_levels} {
+      lappend other_ends $pin
+    }
+  }
+  set_false_path -hold -to $other_ends
+  repair_timing -hold -hold_margin $partition_input_hold_margin -setup_margin $setup_margin \
+    -max_buffer_percent $hold_buffer_percent
+  unset_path_exceptions -hold -to $other_ends
+}
 adopt_fence_cells
 detailed_placement
 check_placement -verbose

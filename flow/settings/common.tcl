@@ -126,6 +126,9 @@ set route_slew_margin 0
 # Hold margin of the scan inputs in shift mode, beyond hold_margin (see the
 # top's settings).
 set scan_in_hold_margin 0
+# Hold margin of the partitions' inputs at global route, in place of
+# hold_margin (see the top's settings).
+set partition_input_hold_margin 0
 # Slew limit of the cells' Liberty, which every level's constraints keep
 set max_slew_ps       320
 # Hold margin of the post-route repair. Its second whole route moved the top's

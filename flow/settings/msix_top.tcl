@@ -91,6 +91,16 @@ set scan_in_hold_margin 40
 # path into u_bank1 4.1 ps worse than the top's own run did.
 set hold_margin       14
 
+# The partitions' inputs lose more hold between global route and
+# extraction than that margin covers: the top's registers, which the input
+# budgets count from, come out about 10 ps earlier after routing than
+# estimated. The front end's event inputs lost 12 to 20 ps, missed by up
+# to 5.7 ps at FF after routing in run T1 and passed by 1.6 ps in run T2,
+# where flat timing read them 3.3 ps worse still. Repair at global route
+# gives those inputs 30 ps (652 buffers on run T2's routed level, setup
+# unchanged).
+set partition_input_hold_margin 30
+
 # Scan hops from u_error_counters into u_completion's gated entries lost 8.6
 # ps (run R6) and 14.5 ps (run R8) of hold between global route and
 # sign-off, and missed by 1.1 and 0.45 ps. Shift repair gives the scan
