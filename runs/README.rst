@@ -332,6 +332,40 @@ estimates.
      - 1,363.1 (own cells)
      - n/a
 
+   * - T1
+     - be2869c, top only, on run R10's partitions
+     - msix_top
+     - routed; ECO stage stopped on its placement check (57 func, 19 shift hold misses)
+     - +23.5 (flow, extraction)
+     - 0
+     - -5.7 func FF (flow, extraction)
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - T2
+     - T1 with the partition tree's 50 um cap
+     - msix_top
+     - final; flat hold -1.7 ps at FF
+     - +28.1 (sign-off command, timing group)
+     - 0
+     - +1.6 func FF (sign-off command, timing group)
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - T3
+     - 8a3b39c, top only, on run R10's partitions
+     - msix_top
+     - final; flat timing passes
+     - +25.1 (sign-off command, timing group)
+     - 0
+     - +7.7 func FF (sign-off command, timing group)
+     - 0
+     - 0
+     - n/a
+     - n/a
+
 Records:
 
 * ``synthesis_s1.rst``: trial synthesis and the choice of queue depth.
@@ -355,3 +389,4 @@ Records:
 * ``eco_e4.rst``: revision B's patch derived by proof at one shared net, its route attempts and its sign-off.
 * ``route_r9.rst``: the top rebuilt with scan-input and setup margins; its sign-off run and flat timing, and revision B's top.
 * ``route_r10.rst``: both revisions of every level from a clean checkout in one ``make signoff``, release 1.0; the hand-off, and the ECO stage on run R8's top.
+* ``top_t1.rst``: the top rebuilt with the partitions' port limits and its boundary buffers on run R10's partitions, the front end's clock branch and input hold.
