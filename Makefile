@@ -138,11 +138,12 @@ targets-bad:
 # pins to the V5 vias on the partitions' M5 straps, is solved by an own
 # script. The powers are the sign-off command's figures: each partition's in
 # runs/signoff.csv (the bank's run R6, the front end's run R7), and the top's
-# own cells' from its run R7 (the sum of power/instances.tsv without the
-# partitions). The bad copy triples the front end's power and must fail.
+# own cells' from its run T3, with the boundary buffers and repeater trees
+# (the sum of power/instances.tsv, which holds only the top's own cells).
+# The bad copy triples the front end's power and must fail.
 TOP_IR_BANK_MW     ?= 35.10
 TOP_IR_FRONTEND_MW ?= 10.288
-TOP_IR_TOP_MW      ?= 2.955
+TOP_IR_TOP_MW      ?= 3.082
 TOP_IR_ARGS         = $(BUILD_DIR)/msix_top/6_final.odb $(BUILD_DIR)/msix_bank/6_final.odb \
                       $(BUILD_DIR)/msix_frontend/6_final.odb --bank-mw $(TOP_IR_BANK_MW) --top-mw $(TOP_IR_TOP_MW)
 

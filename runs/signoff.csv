@@ -68,19 +68,19 @@ msix_top,bench_mixed_request_share,0.028
 msix_top,bench_single_bank_messages_per_cycle,1
 msix_top,bench_workload_end_ns,4534.4
 msix_top,bench_workload_start_ns,2310.4
-msix_top,cell_area_um2,1363.06
+msix_top,cell_area_um2,1532.17
 msix_top,core_area_um2,82083.2
 msix_top,die_area_um2,83299.8
 msix_top,excepted_endpoints,264
 msix_top,exceptions,9
-msix_top,hold_slack_ns,0.011633
+msix_top,hold_slack_ns,0.007686
 msix_top,max_delays_ns,1.111
 msix_top,period_ns,1.111
-msix_top,power_mw,153.66
-msix_top,setup_slack_ns,0.016921
+msix_top,power_mw,153.763
+msix_top,setup_slack_ns,0.025068
 msix_top,synth_cells,4687
 msix_top,timed_endpoints,6034
-msix_top,wire_length_um,153149
+msix_top,wire_length_um,154550
 msix_top-eco,bench_cycles,4822
 msix_top-eco,bench_max_latency_cycles,10
 msix_top-eco,bench_messages_per_cycle,1
@@ -89,16 +89,16 @@ msix_top-eco,bench_mixed_request_share,0.028
 msix_top-eco,bench_single_bank_messages_per_cycle,1
 msix_top-eco,bench_workload_end_ns,4534.4
 msix_top-eco,bench_workload_start_ns,2310.4
-msix_top-eco,cell_area_um2,1363.06
+msix_top-eco,cell_area_um2,1532.17
 msix_top-eco,core_area_um2,82083.2
 msix_top-eco,die_area_um2,83299.8
 msix_top-eco,excepted_endpoints,264
 msix_top-eco,exceptions,9
-msix_top-eco,hold_slack_ns,0.011633
+msix_top-eco,hold_slack_ns,0.007686
 msix_top-eco,max_delays_ns,1.111
 msix_top-eco,period_ns,1.111
-msix_top-eco,power_mw,153.653
-msix_top-eco,setup_slack_ns,0.016921
+msix_top-eco,power_mw,153.756
+msix_top-eco,setup_slack_ns,0.024155
 msix_top-eco,synth_cells,4687
 msix_top-eco,timed_endpoints,6034
-msix_top-eco,wire_length_um,153149
+msix_top-eco,wire_length_um,154550

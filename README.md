@@ -40,6 +40,22 @@ specification splits it: 0.783% against 1.5% in both revisions. Every other
 check of every level passes, and `signoff run --release` was not run, since
 items are open.
 
+Main holds the changes for release 1.1, which are not yet built from a
+clean checkout. Release 1.0's hand-off has one electrical fault that no
+level's sign-off saw: the front end drove each disp\_ bit to all four banks
+through one top buffer, up to 793.7 ps of slew at a bank's input in flat
+timing (236 pins over 320 ps at SS). The partitions' timing views now carry
+their ports' limits, the top buffers every partition input and builds the
+disp\_ repeater tree in the strip, flat timing judges every net between
+levels, and the hand-off carries constraints written by the timer that
+load without the sign-off command (`doc/design_review.rst`, section 7).
+Runs T1 to T3 built the top with these changes on run R10's partitions
+(`runs/top_t1.rst`): in run T3 no pin of a net between levels is over a
+limit, flat timing passes (setup +21.0 ps, hold +4.1 ps), and the sign-off
+command gives the top SIGNOFF OPEN with IR, the tool item, as its only open
+check (setup +25.1 ps, hold +7.7 ps).
+The tables below keep release 1.0's figures until the release run.
+
 Open items (`signoff/pending`):
 
 - `msix_top:ir`: tool item, 5.33% VDD and 5.68% VSS at one node of
