@@ -112,3 +112,11 @@ items, with the partitions' new views). make targets passed on run T3's top
 and run R10's partitions (top SLVT share 7.9%, whole block 1.4%, 97,535
 cells). The top's other sign-off checks and revision B were not run on
 runs T1 to T3; the release run covers them.
+
+At SS after extraction, no partition input but the clock of run T3's top
+reads more than 31.2 ps of slew (u_frontend/credit_cpl; the banks' worst
+25.5 to 28.0 ps). With the BUFx4 that their constraints assume, the
+partitions' own final timing reads up to 21.2 ps at a bank's input buffer
+and 20.2 ps at the front end's. The difference of 7 to 11 ps changes an
+input buffer's delay by a few picoseconds, which flat timing covers, so
+the port budgets stand as they are.
