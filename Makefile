@@ -20,9 +20,9 @@ BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# Function, own tests, the bank's flow through detailed placement with its
-# floorplan check, and the early sign-off of every level.
-check: bench test-model test-own msix_bank-check-floorplan early
+# Function of both revisions, own tests, the bank's flow through detailed
+# placement with its floorplan check, and the early sign-off of every level.
+check: bench eco-bench test-model test-own msix_bank-check-floorplan early
 
 # ----------------------------------------------------------------------------
 # Function

@@ -76,6 +76,9 @@ module msix_tb;
   localparam real         RING_PERIOD_NS    = 10.0;
   localparam int          LATENCY_BOUND     = 13;
   localparam int          SWEEPS_WAITING    = 4;
+  // Reads that may be outstanding at tl_req: transferred there, completion
+  // not yet transferred at tl_cpl (interface specification, section 8)
+  localparam int          COMPLETION_SLOTS  = 4;
 
   // ==========================================================================
   // Constants of the bench
@@ -111,6 +114,8 @@ module msix_tb;
   localparam int          READY_NEVER       = 1;
   localparam int          READY_RANDOM      = 2;
   localparam int          READY_STRETCH     = 3;
+  // High until the number of transfers in the pattern's count has happened
+  localparam int          READY_COUNTED     = 4;
 
   // ==========================================================================
   // Ports of the design
@@ -869,6 +874,7 @@ module msix_tb;
         READY_ALWAYS: return 1'b1;
         READY_NEVER:  return 1'b0;
         READY_RANDOM: return $urandom_range(99) < p.percent;
+        READY_COUNTED: return p.left > 0;
         default: begin
           if (p.left <= 0) begin
             p.state = !p.state;
@@ -1205,6 +1211,9 @@ module msix_tb;
       if (tl_fire) begin
         if (verbose)
           note($sformatf("request accepted at %0d: tag %0d %s", stamp, tl_tag_next, request_text(tl_current)));
+        if (!tl_current.write && !core_blackout && expected_completions.size() >= COMPLETION_SLOTS)
+          fail($sformatf("read accepted at tl_req while %0d reads had no completion: %s",
+                         expected_completions.size(), request_text(tl_current)));
         tl_accepted++;
         last_accept_cycle = stamp;
         if (tl_current.write)
@@ -1247,6 +1256,8 @@ module msix_tb;
       if (cpl_fire && verbose)
         note($sformatf("completion at %0d: tag %0d status %0d data %016h", stamp, tl_cpl_tag, tl_cpl_status,
                        tl_cpl_data));
+      if (cpl_fire && cpl_pattern.mode == READY_COUNTED)
+        cpl_pattern.left--;
       if (cpl_fire)
         check_completion(stamp);
       negedge_evt_ready    = evt_ready;
@@ -3255,7 +3266,48 @@ module msix_tb;
       read_pba(1500);
       read_pba(1530);
       wait_quiet();
+      completion_slots(sent_vectors);
       check_counters("at the end of the credit run");
+    endtask
+
+    // Eight reads offered back to back while tl_cpl_ready is low: four
+    // transfer at tl_req, then one more for each completion that transfers,
+    // and a table write is accepted while four reads are outstanding.
+    static task automatic completion_slots(int vectors[$]);
+      longint reads_before;
+      longint writes_before;
+      longint completed;
+      set_pattern(cpl_pattern, READY_NEVER);
+      reads_before = tl_accepted - tl_writes_accepted;
+      for (int i = 0; i < 2 * COMPLETION_SLOTS; i++)
+        read_table(vectors[i % vectors.size()], i % 2);
+      cycles(200);
+      if (tl_accepted - tl_writes_accepted - reads_before != COMPLETION_SLOTS)
+        fail($sformatf("%0d of %0d reads transferred at tl_req while tl_cpl_ready was low, expected %0d",
+                       tl_accepted - tl_writes_accepted - reads_before, 2 * COMPLETION_SLOTS, COMPLETION_SLOTS));
+      for (int k = 1; k <= COMPLETION_SLOTS; k++) begin
+        completed = completions_out;
+        set_pattern(cpl_pattern, READY_COUNTED);
+        cpl_pattern.left = 1;
+        cycles(100);
+        if (completions_out != completed + 1)
+          fail($sformatf("%0d completions transferred with one allowed", completions_out - completed));
+        if (tl_accepted - tl_writes_accepted - reads_before != COMPLETION_SLOTS + k)
+          fail($sformatf("%0d reads transferred at tl_req after %0d completions, expected %0d",
+                         tl_accepted - tl_writes_accepted - reads_before, k, COMPLETION_SLOTS + k));
+      end
+      // Four reads outstanding again, none waiting: writes are still accepted
+      writes_before = tl_writes_accepted;
+      tl_accept_bound = TL_ACCEPT_BOUND;
+      for (int i = 0; i < 2; i++)
+        write_address(vectors[i], {m_addr[vectors[i]], 2'b00});
+      wait_requests(4 * TL_ACCEPT_BOUND);
+      tl_accept_bound = 0;
+      if (tl_writes_accepted - writes_before != 2)
+        fail($sformatf("%0d of 2 table writes accepted while four reads were outstanding",
+                       tl_writes_accepted - writes_before));
+      set_pattern(cpl_pattern, READY_ALWAYS);
+      wait_quiet();
     endtask
 
     // ========================================================================

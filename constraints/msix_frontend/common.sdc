@@ -49,14 +49,16 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeregfile_64x64]
 # Port budgets
 # ----------------------------------------------------------------------------
 # Every partition port takes 70% of the period outside the partition. Every
-# input is driven through a buffer of the top, so it arrives at least 2% of
-# the period after the mean clock. That moves the hold delay of the late
-# gated event-buffer flops out of the crowded event port rows and into the
-# top's port columns, where the top's hold repair sees it through the view.
+# input is driven through a buffer of the top, so it arrives at least 22 ps
+# (2% of the functional period) after the mean clock, in both modes: the
+# buffer and its wire do not follow the shift clock's period. That moves the
+# hold delay of the late gated event-buffer flops out of the crowded event
+# port rows and into the top's port columns, where the top's hold repair
+# sees it through the view.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set budget  [expr {round(0.7 * $clk_period)}]
-set earliest [expr {round(0.02 * $clk_period)}]
+set earliest 22
 
 # Reset, already synchronous to clk. The top drives each partition's reset
 # from a register of its own, whose path reached the partitions' first cells

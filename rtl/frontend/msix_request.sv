@@ -178,37 +178,42 @@ module msix_request
   end
 
   // ==========================================================================
-  // Completion credits
+  // Completion slots
   // ==========================================================================
-  // A read is granted only with a free completion credit. A credit returned
-  // at one edge is usable by the grant at the next.
-  logic [2:0] cpl_credits;
-  logic       cpl_returned;
-  logic       cpl_open_next;
+  // A read takes one of the four completion slots when it transfers at
+  // tl_req, and credit_cpl frees one after its completion has transferred at
+  // tl_cpl, so the count is the reads that the transaction layer has
+  // outstanding. A write takes no slot. While every slot is taken,
+  // tl_req_ready rises only for a write held at tl_req, which stays there
+  // until its transfer (interface specification, section 2).
+  logic [2:0] reads_outstanding;
+  logic [2:0] reads_next;
+  logic       slot_free_next;
+  logic       write_waiting;
 
-  assign cpl_open_next = (cpl_credits != 3'd0) | cpl_returned;
+  assign reads_next     = reads_outstanding + {2'd0, accept & ~tl_req_write} - {2'd0, credit_cpl};
+  assign slot_free_next = (reads_next < 3'(CPL_CREDITS));
+  assign write_waiting  = tl_req_valid & tl_req_write & ~accept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cpl_credits  <= 3'(CPL_CREDITS);
-      cpl_returned <= 1'b0;
+      reads_outstanding <= 3'd0;
     end else begin
-      cpl_credits  <= cpl_credits + {2'd0, cpl_returned} - {2'd0, grant & held_read};
-      cpl_returned <= credit_cpl;
+      reads_outstanding <= reads_next;
     end
   end
 
   // ==========================================================================
   // Request for the next cycle
   // ==========================================================================
-  // A grant at this edge always leaves no request for the next cycle, so
-  // the credit check can ignore the credit taken at this edge.
+  // Every accepted read holds a completion slot, so only the slot rule of
+  // the banks decides the request.
   logic held_open;
   logic capture_open;
   logic request_next;
 
-  assign held_open    = ~|(held_banks & blocked_next) & (~held_read | cpl_open_next);
-  assign capture_open = ~|(decode_banks & blocked_next) & (capture_write | cpl_open_next);
+  assign held_open    = ~|(held_banks & blocked_next);
+  assign capture_open = ~|(decode_banks & blocked_next);
   assign request_next = ~grant & ((held_valid & ~held_fetch) ? held_open : (move & capture_open));
 
   // ==========================================================================
@@ -230,7 +235,7 @@ module msix_request
       held_valid    <= move | (held_valid & ~held_fetch);
       held_fetch    <= grant;
       request       <= request_next;
-      tl_req_ready  <= init_done & ~capture_valid_next;
+      tl_req_ready  <= init_done & ~capture_valid_next & (slot_free_next | write_waiting);
     end
   end
 
