@@ -294,14 +294,16 @@ false to true starts a sweep of its function. A write that leaves that
 condition unchanged, or makes it false, starts none. A sweep replays every
 vector of the function, and each replay sends one message and clears the
 pending bit only if, at that time, the bit is set, the vector's mask is clear,
-Enable is set and Function Mask is clear. A replay that finds a parity error
-sends nothing, leaves the bit set and is counted.
+Enable is set and Function Mask is clear. A replay that would send but finds a
+parity error sends nothing, leaves the bit set and is counted. A replay that
+would not send checks no parity.
 
-Up to four sweeps wait in order. A fifth, or a deferred table-write replay
-(section 5.2), turns them into one sweep of every function. Sweeps take the
-dispatch slots that transaction-layer requests leave free, so their duration
-is not bounded while events and requests keep arriving. When traffic stops, a
-sweep completes.
+Up to four sweeps wait in order behind the one that runs, and a sweep starts
+as soon as no other runs. A fifth waiting sweep, or a deferred table-write
+replay (section 5.2), turns them into one sweep of every function. Sweeps
+take the dispatch slots that transaction-layer requests leave free, so their
+duration is not bounded while events and requests keep arriving. When traffic
+stops, a sweep completes.
 
 5.6 Latency and throughput
 --------------------------
@@ -319,6 +321,8 @@ events. A table write also takes the third slot after it from its own bank.
 While tl_msg_ready is low, the banks and the top hold 4 x QUEUE_DEPTH + 2
 messages (66 at the planned depth of 16) before the engine buffers start to
 fill.
+
+tl_req accepts at most one request every two clk cycles.
 
 6 Errors
 ========
@@ -361,11 +365,12 @@ data           message data and mask        2k + 1       tl_req_be[4:0]
 =============  ===========================  ===========  ========================
 
 A group has an error when its stored parity does not match its bits. Parity is
-checked by every event, replay and table read that uses the entry, and by the
-replay of a table write. An event or replay checks all three groups, and a
-table read the groups of its own qword. Every error increments PARITY_ERR, and
-the first since PARITY_STATUS was cleared is recorded there with its bank and
-entry.
+checked by every event and table read, by every replay that would send, and
+by the replay of a table write. An event or replay checks all three groups,
+and a table read the groups of its own qword. Every operation that finds an
+error increments PARITY_ERR once, however many of its groups are in error,
+and the first since PARITY_STATUS was cleared is recorded there with its bank
+and entry.
 
 A table write stores parity for each group as follows:
 
@@ -435,7 +440,8 @@ the following table.
      - A completion transfers at tl_cpl only after every message sent by an
        operation granted before the read, in every bank, has transferred at
        tl_msg. Messages of operations granted after the read may transfer
-       before or after it.
+       before or after it. It never waits for a message of an operation
+       granted after the read.
    * - Two completions
      - Completions transfer in the order of their reads.
    * - Two messages of one vector
@@ -446,8 +452,10 @@ the following table.
        no spare queue entry is deferred and sent later by a full sweep
        (section 5.2).
    * - Reads while tl_msg_ready is low
-     - Up to four reads are executed. Their completions wait for the older
-       messages, and later requests wait behind the fifth read.
+     - Up to four reads are accepted and executed. Their completions wait
+       for the older messages. A fifth read waits at tl_req, with
+       tl_req_ready low, until a completion has transferred, and later
+       requests wait behind it.
    * - An event or replay that finds no message credit
      - It is retried later, without loss and without reordering its engine's
        events. No operation waits for it.
@@ -480,9 +488,13 @@ messages at tl_msg and completions at tl_cpl without waiting for tl_req.
 9 Reset and initialization
 ==========================
 
-While the core reset is asserted, and until the initialization that follows
-it has finished, evt_ready, tl_req_ready, tl_msg_valid and tl_cpl_valid are
-low. The initialization takes 256 cycles. evt_ready and tl_req_ready rise at
+rst_n reaches the core through a two-flop synchronizer and a distribution
+register (design specification, section 12). evt_ready, tl_req_ready,
+tl_msg_valid and tl_cpl_valid therefore fall at the fourth clk edge after
+rst_n falls, so transfers can still happen at the first four edges. Events
+and requests transferred there are lost with the reset. The signals stay low
+until the initialization that follows the reset has finished. The
+initialization takes 256 cycles. evt_ready and tl_req_ready rise at
 most 272 clk cycles after rst_n rises.
 
 A core reset sets every table entry to address 0, data 0 and mask set, with

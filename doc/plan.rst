@@ -177,7 +177,8 @@ correct when all three of its groups are. The decisions are the following:
   message and clears the pending bit.
 - A replay sends the message and clears the pending bit only if the bit is
   set, the vector's mask is clear, Enable is set and Function Mask is clear.
-  With a parity error it sends nothing, is counted, and the bit stays set.
+  A replay that would send but finds a parity error sends nothing, leaves the
+  bit set and is counted. A replay that would not send checks no parity.
 - A table write merges its bytes into the entry and stores new parity under
   the partial-write rule. If it changes the mask from 1 to 0 while the bit is
   set, Enable is set and Function Mask is clear, it replays the vector without
@@ -211,11 +212,13 @@ events of one engine stay in order. Transaction-layer operations take no
 message credit and are never squashed, so a grant at cycle g always
 dispatches at g + 2.
 
-Transaction-layer requests execute in arrival order. A read is granted only
-while one of the top's four completion slots is free, and the requests behind
-it wait. Events from a disabled function, from a function above 2,016 or with
-a vector out of range, and unsupported requests, are not dispatched. They are
-counted at E3.
+Transaction-layer requests execute in arrival order. A read is accepted at
+tl_req only while one of the top's four completion slots is free, and the
+requests behind it wait. A read holds its slot from its transfer at tl_req
+until credit_cpl returns it after its completion has transferred; a write
+takes none and is accepted while every slot is held. Events from a disabled
+function, from a function above 2,016 or with a vector out of range, and
+unsupported requests, are not dispatched. They are counted at E3.
 
 4.3 Function state
 ------------------
@@ -298,7 +301,7 @@ clk cycle after the one before.
 Edge   Level       Action
 =====  ==========  ===================================================================
 E0     front end   event written into its engine's 8-entry buffer
-E1     front end   grant register, slot rule and completion slot checked
+E1     front end   grant register, slot rule checked
 E2     front end   64x64 read port samples function [10:5], range checks
 E3     front end   dispatch register (disp\_), message credit taken or operation
                    squashed, control write lands in the 64x64
@@ -781,8 +784,9 @@ ring\_               4 ns      10,000 - 4,000 - 33 = 5,967 ps       all
 
 Hold uses 8 ps of uncertainty. The top's own ports and the bank's ports
 have minimum external delays of 0 ps. The front end's inputs have a minimum
-of 2% of the period (22 ps), because every one of them is driven through a
-buffer of the top. Its event-buffer flops sit behind gated clocks up to
+of 22 ps (2% of the functional period) in both modes, because every one of
+them is driven through a buffer of the top, whose delay does not follow the
+shift clock's period. Its event-buffer flops sit behind gated clocks up to
 30 ps after the mean, and the hold delay that they need is then added in the
 top's port columns rather than among the front end's crowded event ports.
 

@@ -63,7 +63,9 @@ The kinds of response are the following:
 --------------------------
 
 One request for node 1 is in progress at a time, from its arrival until its
-response has left and the crossing into the core is idle again. A master must
+response leaves. A request that arrives in the cycle in which the response
+leaves, or later, is executed; it starts once the crossing into the core is
+idle (section 4). A master must
 wait for the response before it sends the next request to node 1. A request
 for node 1 that arrives while another is in progress is answered with kind 3
 and is not executed. The order of its response and that of the access in
@@ -128,7 +130,8 @@ Counter        Counts
 EVT_DROP       events dropped (function out of range, Enable clear, vector out
                of range)
 REQ_UNSUP      unsupported transaction-layer requests, reads and writes
-PARITY_ERR     parity errors found by events, replays and table reads
+PARITY_ERR     operations (events, replays and table reads) that find a
+               parity error
 REPLAY_DEFER   table-write replays deferred for lack of a spare queue entry
 =============  ===============================================================
 
@@ -200,9 +203,11 @@ ring ports is given in the following table.
        to 4 ring_clk cycles after rst_n rises. A request that arrives in those
        4 cycles may be answered with kind 3 or executed.
    * - ring_rst_n alone
-     - ring_out_valid is low. Arriving frames are dropped, neither passed on
-       nor answered, while ring_rst_n is low and for up to 4 ring_clk cycles
-       after it rises. From the fifth ring_clk edge after it rises every
+     - ring_out_valid falls at the third ring_clk edge after ring_rst_n
+       falls. Frames taken in at the first two edges can still pass
+       through. Later frames are dropped, neither passed on nor answered,
+       while ring_rst_n is low and for up to 4 ring_clk cycles after it
+       rises. From the fifth ring_clk edge after it rises every
        frame is handled. An access in progress is abandoned without a
        response, and a write in progress may have been executed at most
        once. The registers keep their values and keep counting.
