@@ -22,7 +22,7 @@ BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 # ----------------------------------------------------------------------------
 # Function of both revisions, own tests, the bank's flow through detailed
 # placement with its floorplan check, and the early sign-off of every level.
-check: bench eco-bench test-model test-own msix_bank-check-floorplan early
+check: bench-both test-model test-own msix_bank-check-floorplan early
 
 # ----------------------------------------------------------------------------
 # Function
@@ -37,6 +37,14 @@ bench:
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
 	for level in $(LEVELS); do tail -n 25 $(BUILD_DIR)/signoff/$$level.bench.log; done; \
 	exit $$status
+
+# The function checks of both revisions side by side; they share no target
+# but revision B's patched copy, which only eco-bench makes.
+.PHONY: bench-both
+bench-both:
+	@$(MAKE) --no-print-directory bench & base=$$!; \
+	$(MAKE) --no-print-directory eco-bench & eco=$$!; \
+	status=0; wait $$base || status=1; wait $$eco || status=1; exit $$status
 
 test-model:
 	python3 -m pytest -q tests/model

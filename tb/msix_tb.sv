@@ -2914,6 +2914,52 @@ module msix_tb;
         wait_quiet();
       end
 
+      // A completion that waits in the buffer behind a held one counts down
+      // the older messages that transfer meanwhile (first twelve rounds), and
+      // does not count younger ones that transfer meanwhile (last twelve).
+      // Once the held completion leaves, the waiting one follows at once.
+      // Each round enqueues one completion, so each half puts every bank's
+      // messages against every buffer entry.
+      for (int round = 0; round < 24; round++) begin
+        longint released;
+        int     bank;
+        bit     younger;
+        bank    = round % 4;
+        younger = (round >= 12);
+        set_pattern(msg_pattern, READY_NEVER);
+        set_pattern(cpl_pattern, READY_NEVER);
+        request_read(SPACE_CONTROL, index_function(fence_vectors[bank]), 0);
+        wait_requests();
+        cycles(30);
+        if (!younger) begin
+          for (int i = 0; i < 8; i++)
+            send_event(i % 16, fence_vectors[bank]);
+          wait_events_accepted(200);
+          cycles(48);
+        end
+        v = fence_vectors[(bank + 1) % 4];
+        r = make_request(1'b0, SPACE_TABLE, index_function(v), 2 * index_vector(v), 8'hFF, '0);
+        r.fence = messages_expected_total;
+        tl_queue.push_back(r);
+        wait_requests();
+        cycles(30);
+        if (younger) begin
+          for (int i = 0; i < 8; i++)
+            send_event(i % 16, fence_vectors[bank]);
+          wait_events_accepted(200);
+          cycles(48);
+        end
+        set_pattern(msg_pattern, READY_ALWAYS);
+        cycles(40);
+        released = completions_out;
+        set_pattern(cpl_pattern, READY_ALWAYS);
+        cycles(40);
+        if (completions_out != released + 2)
+          fail($sformatf("round %0d: %0d of 2 completions left after the held one was released, with %0s messages of bank %0d transferred while the second waited",
+                         round, completions_out - released, younger ? "younger" : "older", bank));
+        wait_quiet();
+      end
+
       // Table writes accepted while tl_msg is stalled and events are blocked
       set_pattern(msg_pattern, READY_NEVER);
       clear_pools();

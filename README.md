@@ -160,7 +160,7 @@ Murphi models (`apt-get install rumur`).
 ## Commands
 
 The test command is `make check`, which `.ci/run` calls. It runs the
-sign-off command's lock, design, bench, mutants and coverage checks on every level of both revisions (`make bench` and `make eco-bench`), the
+sign-off command's lock, design, bench, mutants and coverage checks on every level of both revisions (`make bench` and `make eco-bench`, side by side), the
 reference model's tests, the queue-depth and four-state tests, the bank's
 flow through detailed placement with `flow/check_floorplan.py`, and the early
 sign-off of every level.
