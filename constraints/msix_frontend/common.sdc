@@ -14,13 +14,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # ----------------------------------------------------------------------------
-# Mode
-# ----------------------------------------------------------------------------
-# scan_en selects the scan input of every flop and opens every clock gate, so
-# it is held at 0 in functional mode and at 1 in shift mode.
-set_case_analysis $scan_mode [get_ports scan_en]
-
-# ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
 # The block's timing views are written with no drivers, because
@@ -102,6 +95,17 @@ set_output_delay {*}$outside -max $budget $error_outputs
 set_output_delay {*}$outside -min 0       $error_outputs
 set_input_delay  {*}$outside -max $budget [get_ports err_inject_req]
 set_input_delay  {*}$outside -min $earliest [get_ports err_inject_req]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# scan_en selects the scan input of every flop and opens every clock gate, so
+# it is held at 0 in functional mode and at 1 in shift mode. It is held only
+# after the port budgets have taken the registers' mean clock arrival: held
+# at 1 on a clock gate's SE pin, it passes no clock edge in OpenSTA, so the
+# mean of mode shift would leave out every gated register and differ from
+# the mean that sign-off takes.
+set_case_analysis $scan_mode [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Scan
