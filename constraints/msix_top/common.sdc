@@ -15,13 +15,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # ----------------------------------------------------------------------------
-# Mode
-# ----------------------------------------------------------------------------
-# scan_en selects the scan input of every flop and opens every clock gate, so
-# it is held at 0 in functional mode and at 1 in shift mode.
-set_case_analysis $scan_mode [get_ports scan_en]
-
-# ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
 # The hand-off timing views are written with no drivers, because
@@ -104,6 +97,17 @@ set_output_delay {*}$core_outside -max $scan_budget $core_scan_out
 set_output_delay {*}$core_outside -min 0            $core_scan_out
 set_output_delay {*}$ring_outside -max $scan_budget [get_ports {scan_out[23]}]
 set_output_delay {*}$ring_outside -min 0            [get_ports {scan_out[23]}]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# scan_en selects the scan input of every flop and opens every clock gate, so
+# it is held at 0 in functional mode and at 1 in shift mode. It is held only
+# after the port budgets have taken the registers' mean clock arrival: held
+# at 1 on a clock gate's SE pin, it passes no clock edge in OpenSTA, so the
+# mean of mode shift would leave out every gated register and differ from
+# the mean that sign-off takes.
+set_case_analysis $scan_mode [get_ports scan_en]
 
 if {$scan_mode} {
     set_input_delay  {*}$core_outside -max $scan_budget $core_scan_in
