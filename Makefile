@@ -167,26 +167,37 @@ top-ir-bad:
 # Full sign-off of every level, with the project's own checks
 # ----------------------------------------------------------------------------
 # Hours long and outside CI. Every level of both revisions is built to GDS,
-# the sign-off command runs in full on each (revision B's bank before its
-# top, whose levels check reads the bank's run), then the scan flush, the
-# flat timing, the targets that the command does not measure, the top's IR
-# share and the four-state run follow on the final netlists and databases
-# of each revision.
+# the sign-off command runs in full on each, the partitions and revision B's
+# bank side by side first, then both tops side by side, since a top's levels
+# check reads its partitions' runs. The scan flush, the flat timing, the
+# targets that the command does not measure, the top's IR share and the
+# four-state run follow on the final netlists and databases of each
+# revision while the tops' runs go. Each run's output is in
+# build/signoff/<name>.full.log, and its end is shown.
 .PHONY: signoff
 signoff: gds views eco-layout .WAIT eco-top-layout
-	@status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --out $(BUILD_DIR)/signoff/$$level.full || status=1; \
+	@mkdir -p $(BUILD_DIR)/signoff; status=0; \
+	for level in $(PARTITION_LEVELS); do \
+	  signoff run signoff/$$level.toml --out $(BUILD_DIR)/signoff/$$level.full \
+	    > $(BUILD_DIR)/signoff/$$level.full.log 2>&1 & \
 	done; \
-	for level in $(ECO_LEVELS); do \
-	  signoff run signoff/$$level-eco.toml -D eco=$(ECO_DIR) --out $(BUILD_DIR)/signoff/$$level-eco.full || status=1; \
-	done; \
+	signoff run signoff/msix_bank-eco.toml -D eco=$(ECO_DIR) --out $(BUILD_DIR)/signoff/msix_bank-eco.full \
+	  > $(BUILD_DIR)/signoff/msix_bank-eco.full.log 2>&1 & \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	signoff run signoff/msix_top.toml --out $(BUILD_DIR)/signoff/msix_top.full \
+	  > $(BUILD_DIR)/signoff/msix_top.full.log 2>&1 & \
+	signoff run signoff/msix_top-eco.toml -D eco=$(ECO_DIR) --out $(BUILD_DIR)/signoff/msix_top-eco.full \
+	  > $(BUILD_DIR)/signoff/msix_top-eco.full.log 2>&1 & \
 	$(MAKE) scan SCAN_STAGE=6_final || status=1; \
 	$(MAKE) flat-timing FLAT_STAGE=6_final || status=1; \
 	$(MAKE) targets TARGETS_STAGE=6_final || status=1; \
 	$(MAKE) top-ir || status=1; \
 	$(MAKE) -C tests four_state BUILD_DIR=$(abspath $(BUILD_DIR))/tests || status=1; \
 	$(MAKE) eco-checks || status=1; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for name in $(LEVELS) $(foreach level,$(ECO_LEVELS),$(level)-eco); do \
+	  echo "== $$name"; grep -v '^ *$$' $(BUILD_DIR)/signoff/$$name.full.log | tail -n 60; \
+	done; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
