@@ -265,6 +265,70 @@ set touched [eco_touched_nets $nets_before [concat $added $resized $moved]]
 
 global_route -end_incremental -congestion_report_file $reports/6_4_congestion.rpt
 
+# A repair that only swaps cells for others of the same size, with the same
+# pin shapes and the same obstructions on the routing and cut layers (a Vt
+# swap: the kit's Vt variants differ only on their implant layers), leaves
+# every wire meeting its pins as before. The routed wires are then kept and
+# nothing is routed again.
+proc eco_box_shape {box} {
+  if {[$box isVia]} {
+    return [list via [[$box getTechVia] getName] [$box xMin] [$box yMin]]
+  }
+  set layer [$box getTechLayer]
+  if {$layer eq "NULL" || [$layer getType] ni {ROUTING CUT}} {
+    return ""
+  }
+  return [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc eco_route_footprint {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [eco_box_shape $box]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set shape [eco_box_shape $box]
+    if {$shape ne ""} {
+      lappend shapes [list obstruction $shape]
+    }
+  }
+  return [list [$master getWidth] [$master getHeight] [lsort $shapes]]
+}
+
+proc eco_swapped_in_place {before resized} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  if {[llength $resized] == 0} {
+    return 0
+  }
+  foreach name $resized {
+    set old [$db findMaster [lindex [dict get $before $name] 0]]
+    set inst [$block findInst $name]
+    if {$old eq "NULL" || [eco_route_footprint $old] ne [eco_route_footprint [$inst getMaster]]} {
+      return 0
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] eq "NULL"} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+if {[llength $added] + [llength $moved] == 0 && [eco_net_pins] eq $nets_before
+    && [eco_swapped_in_place $cells_before $resized]} {
+  puts "ECO: [llength $resized] cells swapped within their footprint; every wire kept"
+  eco_report_changes $reports/6_4_eco_changes.rpt ECO $cells_before {}
+  write_db $build/6_4_eco.odb
+  exit
+}
+
 # The changed nets alone, routed in the routed database with every other
 # net keeping its wires (eco_route_changed), left 840 router markers on run
 # R8's top for one hold buffer, as they left 569 on revision B's bank (run
