@@ -268,8 +268,11 @@ global_route -end_incremental -congestion_report_file $reports/6_4_congestion.rp
 # A repair that only swaps cells for others of the same size, with the same
 # pin shapes and the same obstructions on the routing and cut layers (a Vt
 # swap: the kit's Vt variants differ only on their implant layers), leaves
-# every wire meeting its pins as before. The routed wires are then kept and
-# nothing is routed again.
+# every wire meeting its pins as before. The repair session has lost those
+# nets' wires to its incremental global route, so the swaps are made again
+# on the routed database in a session of its own, which keeps every wire
+# and fails if a net of a swapped cell has lost its wire. If that session
+# fails, the level is routed again as below.
 proc eco_box_shape {box} {
   if {[$box isVia]} {
     return [list via [[$box getTechVia] getName] [$box xMin] [$box yMin]]
@@ -299,34 +302,55 @@ proc eco_route_footprint {master} {
   return [list [$master getWidth] [$master getHeight] [lsort $shapes]]
 }
 
-proc eco_swapped_in_place {before resized} {
-  set db [ord::get_db]
+# {instance master ...} of the swaps, or empty where a change is not a swap
+# in place
+proc eco_swaps_in_place {before resized} {
+  set db    [ord::get_db]
   set block [ord::get_db_block]
-  if {[llength $resized] == 0} {
-    return 0
-  }
+  set swaps {}
   foreach name $resized {
     set old [$db findMaster [lindex [dict get $before $name] 0]]
-    set inst [$block findInst $name]
-    if {$old eq "NULL" || [eco_route_footprint $old] ne [eco_route_footprint [$inst getMaster]]} {
-      return 0
+    set new [[$block findInst $name] getMaster]
+    if {$old eq "NULL" || [eco_route_footprint $old] ne [eco_route_footprint $new]} {
+      return {}
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] eq "NULL"} {
-        return 0
-      }
-    }
+    lappend swaps $name [$new getName]
   }
-  return 1
+  return $swaps
 }
 
-if {[llength $added] + [llength $moved] == 0 && [eco_net_pins] eq $nets_before
-    && [eco_swapped_in_place $cells_before $resized]} {
-  puts "ECO: [llength $resized] cells swapped within their footprint; every wire kept"
-  eco_report_changes $reports/6_4_eco_changes.rpt ECO $cells_before {}
-  write_db $build/6_4_eco.odb
-  exit
+set swaps {}
+if {[llength $added] + [llength $moved] == 0 && [eco_net_pins] eq $nets_before} {
+  set swaps [eco_swaps_in_place $cells_before $resized]
+}
+if {[llength $swaps] > 0} {
+  set swap_script $reports/6_4_swaps.tcl
+  set channel [open $swap_script w]
+  puts $channel [string map [list @ODB@ $build/6_3_drt.odb @OUT@ $build/6_4_eco.odb @SWAPS@ [list $swaps]] {
+read_db @ODB@
+set block [ord::get_db_block]
+foreach {name master} @SWAPS@ {
+  set inst [$block findInst $name]
+  if {![$inst swapMaster [[ord::get_db] findMaster $master]]} {
+    error "swap of $name failed"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] eq "NULL"} {
+      error "[$net getName] has no wire"
+    }
+  }
+}
+write_db @OUT@
+}]
+  close $channel
+  if {[catch {exec openroad -exit -no_init $swap_script > $reports/6_4_swaps.log 2>@1} message]} {
+    puts "ECO: the swaps in place failed ($reports/6_4_swaps.log); the level is routed again"
+  } else {
+    puts "ECO: [expr {[llength $swaps] / 2}] cells swapped within their footprint on the routed database; every wire kept"
+    eco_report_changes $reports/6_4_eco_changes.rpt ECO $cells_before {}
+    exit
+  }
 }
 
 # The changed nets alone, routed in the routed database with every other
