@@ -130,8 +130,7 @@ every corner, so every arc that passes through an SRAM is an estimate.
 Every view carries the electrical limits of its level's ports, as the
 following table shows. A parent that reads the view, such as the top's
 repair and its sign-off, therefore judges the nets that it joins to the
-level's pins. The views of run R10 carried no limits, so the top's repair
-and sign-off saw none on those nets (section 4).
+level's pins (section 4).
 
 =======  ===============  ======  ====================================
 Ports    Limit            Value   Source
@@ -184,53 +183,52 @@ each file serves its own corner only.
 ``make handoff`` reads every copied file in such a session and compares its
 worst setup and hold slack with the flow's final timing of the same level,
 mode and corner. Any message while the views are read, or a difference
-above 0.5 ps, fails it. Tried on copies of run R10's final databases, the
-two agreed to 0.0 ps at every level, revision, mode and corner.
+above 0.5 ps, fails it. In run R11 the two agreed to @SDCCMP@ at every
+level, revision, mode and corner.
 
 The flow's own constraints (``constraints/<level>/func.sdc``, ``shift.sdc``
 and ``common.sdc``) are not handed off. They source the sign-off command's
 sdc.tcl to place the port budgets and load only where that command is
-installed. Run R10's hand-off carried these files in place of the written
-ones.
+installed.
 
 2.8 Status
 ----------
 
 Every level of both revisions was built and run through the sign-off
-command in one ``make signoff`` from a clean checkout of commit a89d5d0 (run
-R10, release 1.0). The sign-off state of each level is given in the following
-table, with the worst setup slack at SS and hold slack at FF in the sign-off
-command. Each run is named with its record under ``runs/``.
+command in run R11 (release 1.1, commit 378e942): ``make signoff`` from a
+clean checkout, stopped four times and started again on later commits with
+unchanged stages kept (``runs/route_r11.rst``). The sign-off state of each
+level is given in the following table, with the worst setup slack at SS and
+hold slack at FF in the sign-off command.
 
 =============  ========  ======================================================  =====================
 Level          Revision  Sign-off command                                        Run
 =============  ========  ======================================================  =====================
-msix_bank      base      SIGNOFF PASS, setup +1.8 ps, hold +3.9 ps               R10 (route_r10.rst)
-msix_frontend  both      SIGNOFF PASS, setup +8.6 ps, hold +3.5 ps               R10 (route_r10.rst)
-msix_top       base      SIGNOFF OPEN on the IR drop alone, a tool item, with    R10 (route_r10.rst)
-                         setup +16.9 ps and hold +11.6 ps. The top's own share
+msix_bank      base      SIGNOFF PASS, setup +1.8 ps, hold +3.9 ps               R11 (route_r11.rst)
+msix_frontend  both      SIGNOFF PASS, setup +8.2 ps, hold +6.4 ps               R11 (route_r11.rst)
+msix_top       base      SIGNOFF OPEN on the IR drop alone, a tool item, with    R11 (route_r11.rst)
+                         setup +49.1 ps and hold +14.5 ps. The top's own share
                          stands in for the IR drop (0.783% against 1.5%,
                          ``make top-ir``).
-msix_bank      B         SIGNOFF PASS, setup +4.1 ps, hold +3.7 ps,              R10 (route_r10.rst)
+msix_bank      B         SIGNOFF PASS, setup +4.1 ps, hold +3.7 ps,              R11 (route_r11.rst)
                          equivalence with revision B's RTL included
-msix_top       B         SIGNOFF OPEN on the IR drop alone, the same tool        R10 (route_r10.rst)
-                         item, with setup +16.9 ps and hold +11.6 ps. Its
+msix_top       B         SIGNOFF OPEN on the IR drop alone, the same tool        R11 (route_r11.rst)
+                         item, with setup +48.4 ps and hold +14.5 ps. Its
                          share is 0.783% (``make eco-checks``).
 =============  ========  ======================================================  =====================
 
-Flat timing across the levels passes on the final netlists of both
-revisions in func and shift at SS and FF (run R10). The worst setup slack is
-+1.9 ps in the base revision and +1.4 ps in revision B, the worst hold slack
-+4.1 ps in both, and the skew between the partitions' boundary registers is
-14.0 ps at SS against 30 ps.
-
-Run R10's flat timing reported slew, capacitance and fanout by level without
-judging them. It listed 236 pins over the 320 ps slew limit at SS and 184
-at FF, every one the input of a partition's port buffer, with the worst,
-793.7 ps, in u_bank3 (revision B 237, 183 and 792.4 ps). Flat timing now
-judges slew, capacitance and fanout at every pin of a net that crosses a
-level boundary, and it fails on any miss, so it fails on run R10's
-netlists. The top's boundary buffers (section 4) serve these nets.
+Flat timing across the levels misses setup by 0.9 ps at SS in func mode in
+the base revision (-1.4 ps in revision B) and passes in every other mode and
+corner (run R11). The two failing endpoints are event-buffer registers of
+the front end reached from the top's port evt_function[85], on which the
+top's hold repair put five hold buffers for the front end's input hold; no
+level's own timing sees it, since each times the others by their views.
+The worst hold slack is +5.6 ps at FF, and the skew between the partitions'
+boundary registers 20.7 ps at SS against 30 ps. No pin of the 1,756 nets
+that cross a level boundary is over a slew, capacitance or fanout limit at
+SS or FF; run R10's netlists had 236 pins over the 320 ps slew limit at SS
+and 184 at FF, every one the input of a partition's port buffer, which the
+top's boundary buffers (section 4) now serve.
 
 3 Clocks and resets
 ===================
@@ -284,7 +282,10 @@ ports are timed only in mode shift, with 7 ns outside the block (70% of the
 
 The partitions' constraints budget their ports at 70% of the period outside
 the partition, and their reset input at 40% (design specification,
-section 11). They also assume a BUFx4_ASAP7_75t_R driving every input and
+section 11). The front end's inputs arrive at least 22 ps after its
+registers' mean clock arrival in both modes, the delay of the top's buffer
+and its wire, which does not follow the shift clock's period. They also
+assume a BUFx4_ASAP7_75t_R driving every input and
 4 fF on every output, and the partitions' Liberty views carry the matching
 limits (section 2.4). These budgets serve the top's own flat timing. The
 chip never drives a partition port.
@@ -295,8 +296,7 @@ partition's constraints assume. A net whose only load is the pin and whose
 driver stands within 10 um keeps that driver, which is the case of the top's
 port buffers beside the front end. The net between the buffer and the pin
 is dont_touch, and the top's repair builds the repeater tree of each disp\_
-bit in the strip above the banks. In run R10 one buffer of the top drove
-each disp\_ bit to all four banks (section 2.8).
+bit in the strip above the banks.
 
 5 Transaction-layer ordering
 ============================
@@ -385,18 +385,18 @@ top of that.
 
 The macros draw 52.2 mW at full load (eight SRAMs of 12.8 mW in all in each
 bank, and 1.0 mW in the front end). The block draws 153.7 mW at TT in the
-sustained workload of its testbench in the sign-off command (run R10). The
+sustained workload of its testbench in the sign-off command (run R11). The
 figure is an estimate that errs high, because the command adds the
 specification's full-load SRAM powers to the power that the SRAMs' own
-typical-only Liberty gives them. The SRAMs account for 138.8 mW of it, and
-the logic and clock networks of every level for 14.9 mW.
+typical-only Liberty gives them. The SRAMs account for 138.8 mW of it,
+and the logic and clock networks of every level for 15.0 mW.
 
 8 Scan
 ======
 
 The block has full scan in 24 chains, each within one partition and one clock
 domain, as the following table shows with the lengths of the base revision
-(run R10). In mode shift, scan_en is high and both clocks run at 10 ns. In
+(run R11). In mode shift, scan_en is high and both clocks run at 10 ns. In
 mode func, scan_en must be held low.
 
 ==============  ========================  ==========  ==============
@@ -404,12 +404,12 @@ Chains          Level                     Clock       Flops a chain
 ==============  ========================  ==========  ==============
 [15:0]          u_bank0 to u_bank3, 4     clk         1,033 or 1,034
                 each, in that order
-[19:16]         u_frontend                clk         927
+[19:16]         u_frontend                clk         926 or 927
 [22:20]         msix_top's own logic      clk         288 or 289
 [23]            msix_top's own logic      ring_clk    100
 ==============  ========================  ==========  ==============
 
-The chains hold 21,209 flops, and the longest holds 1,034, within the 1,200
+The chains hold 21,208 flops, and the longest holds 1,034, within the 1,200
 planned. In revision B, chain 2 of each bank (chains 2, 6, 10 and 14) holds
 two more flops (section 9.2). scan_en is also the test enable of every clock
 gate, so that shift clocks every flop. The order of each chain, and whether
@@ -445,7 +445,7 @@ base bank's routed database, before fill, with the RTL change as a patch in
 term, and is proven equal to revision B's netlist on every register input.
 It adds 15 cells (two flops, nine logic cells and four hold buffers),
 removes one and moves none, against the goal of at most 300 cells added and
-moved in each bank (runs E4 and R10). The two new flops
+moved in each bank (runs E4 and R11). The two new flops
 (u_decide.e7_replay_near and u_decide.e8_replay_sent) take existing clock
 leaves and join chain 2 of the bank, which grows from 1,033 to 1,035 flops
 with its polarity unchanged. The clock tree's cells, the macros, the pins,
@@ -453,7 +453,7 @@ the outline and the supply wires are those of the base revision
 (section 9.4). Every signal net of the bank is routed again along the base's
 guides, with the untouched clock nets kept, because a route of the changed
 nets alone has not come clean (runs E3 and E4). The sign-off command counts
-12,246 nets rerouted (run R10).
+12,246 nets rerouted (run R11).
 
 Revision B's top is the base top's layout, unchanged, streamed again with
 revision B's bank GDS. Its timing views are written again against revision
@@ -485,9 +485,12 @@ must take every file of one revision from that revision's folder.
 Revision B's bank is signed off: SIGNOFF PASS, equivalence with revision
 B's RTL included. Revision B's top passes every check of the sign-off
 command but the IR drop, which stands as the same tool item as the base
-top's, and the project's own checks pass on revision B. Both revisions
-were built and run through the sign-off command in one ``make signoff`` from
-a clean checkout in run R10, the run of release 1.0 (section 2.8).
+top's. Of the project's own checks on revision B, the scan flush, the
+targets, the top's IR share and the four-state run pass, and flat timing
+misses setup by 1.4 ps at SS in func mode, as in the base revision
+(section 2.8). Both revisions
+were built and run through the sign-off command in run R11, the run of
+release 1.1 (section 2.8).
 
 The sign-off command's frozen table keeps the clock tree, the placement
 (macros included), the pins, the pin order, the ports and the outline of
@@ -496,5 +499,5 @@ The grid is covered by the project's frozen compare in the ECO stage, which
 compares every supply wire and via of revision B's bank with the base bank
 by layer and box and fails on any difference. ``make eco-grid-bad`` shows
 it failing on a copy of the base bank with one VDD strap on M5 moved by
-0.048 um. In run R10 the compare counted the shapes of each supply net, and
-the counts were equal.
+0.048 um. In run R11 the compare found every supply wire and via of
+revision B's bank unchanged.

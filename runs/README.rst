@@ -366,6 +366,62 @@ estimates.
      - n/a
      - n/a
 
+   * - R11
+     - 9fe0a29 to 378e942, make signoff from a clean checkout
+     - msix_bank
+     - routed, SIGNOFF PASS (same database as runs R6, R8 and R10)
+     - +1.8 (sign-off command)
+     - 0
+     - +3.9 shift FF (sign-off command)
+     - 0
+     - 0 (the command's DRC and LVS clean)
+     - 2,874.3
+     - n/a
+   * - R11
+     - 9fe0a29 to 378e942, make signoff from a clean checkout
+     - msix_frontend
+     - routed, SIGNOFF PASS; one Vt swap in the ECO stage
+     - +8.2 (sign-off command)
+     - 0
+     - +6.4 func FF; shift +9.5 TT (sign-off command)
+     - 0
+     - 0 (the command's DRC and LVS clean)
+     - 2,678.0
+     - n/a
+   * - R11
+     - 9fe0a29 to 378e942, make signoff from a clean checkout
+     - msix_top
+     - routed, SIGNOFF OPEN: IR tool item only; flat setup -0.9 ps at SS
+     - +49.1 (sign-off command)
+     - 0
+     - +14.5 func and shift FF (sign-off command)
+     - 0
+     - 0 (the command's DRC on 173 of 864 windows, LVS clean)
+     - 1,546.0 (own cells)
+     - n/a
+   * - R11
+     - 9fe0a29 to 378e942, make signoff from a clean checkout
+     - msix_bank-eco
+     - patched and routed along the base's guides, SIGNOFF PASS
+     - +4.1 (sign-off command)
+     - 0
+     - +3.7 shift FF (sign-off command)
+     - 0
+     - 0 (the command's DRC and LVS clean)
+     - 2,875.9
+     - n/a
+   * - R11
+     - 9fe0a29 to 378e942, make signoff from a clean checkout
+     - msix_top-eco
+     - the base top with revision B's bank, SIGNOFF OPEN: IR tool item only; flat setup -1.4 ps at SS
+     - +48.4 (sign-off command)
+     - 0
+     - +14.5 func and shift FF (sign-off command)
+     - 0
+     - 0 (the command's DRC on 173 of 864 windows, LVS clean)
+     - 1,546.0 (own cells)
+     - n/a
+
 Records:
 
 * ``synthesis_s1.rst``: trial synthesis and the choice of queue depth.
@@ -390,3 +446,4 @@ Records:
 * ``route_r9.rst``: the top rebuilt with scan-input and setup margins; its sign-off run and flat timing, and revision B's top.
 * ``route_r10.rst``: both revisions of every level from a clean checkout in one ``make signoff``, release 1.0; the hand-off, and the ECO stage on run R8's top.
 * ``top_t1.rst``: the top rebuilt with the partitions' port limits and its boundary buffers on run R10's partitions, the front end's clock branch and input hold.
+* ``route_r11.rst``: both revisions of every level after the read-acceptance fix and the front end's 22 ps shift minimum, release 1.1; the scan_en order in the constraints, the ECO stage's Vt swaps, and flat timing's setup miss at SS.

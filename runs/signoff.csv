@@ -48,18 +48,18 @@ msix_frontend,bench_mixed_request_share,0.028
 msix_frontend,bench_single_bank_messages_per_cycle,1
 msix_frontend,bench_workload_end_ns,4534.4
 msix_frontend,bench_workload_start_ns,2310.4
-msix_frontend,cell_area_um2,2640.12
+msix_frontend,cell_area_um2,2677.98
 msix_frontend,core_area_um2,4607.41
 msix_frontend,die_area_um2,4660.72
 msix_frontend,excepted_endpoints,0
 msix_frontend,exceptions,2
-msix_frontend,hold_slack_ns,0.003513
+msix_frontend,hold_slack_ns,0.006381
 msix_frontend,period_ns,1.111
-msix_frontend,power_mw,10.2884
-msix_frontend,setup_slack_ns,0.008617
-msix_frontend,synth_cells,12107
-msix_frontend,timed_endpoints,15696
-msix_frontend,wire_length_um,105960
+msix_frontend,power_mw,10.0791
+msix_frontend,setup_slack_ns,0.008155
+msix_frontend,synth_cells,12509
+msix_frontend,timed_endpoints,15692
+msix_frontend,wire_length_um,109614
 msix_top,bench_cycles,4822
 msix_top,bench_max_latency_cycles,10
 msix_top,bench_messages_per_cycle,1
@@ -68,19 +68,19 @@ msix_top,bench_mixed_request_share,0.028
 msix_top,bench_single_bank_messages_per_cycle,1
 msix_top,bench_workload_end_ns,4534.4
 msix_top,bench_workload_start_ns,2310.4
-msix_top,cell_area_um2,1532.17
+msix_top,cell_area_um2,1546.03
 msix_top,core_area_um2,82083.2
 msix_top,die_area_um2,83299.8
 msix_top,excepted_endpoints,264
 msix_top,exceptions,9
-msix_top,hold_slack_ns,0.007686
+msix_top,hold_slack_ns,0.014525
 msix_top,max_delays_ns,1.111
 msix_top,period_ns,1.111
-msix_top,power_mw,153.763
-msix_top,setup_slack_ns,0.025068
+msix_top,power_mw,153.745
+msix_top,setup_slack_ns,0.049057
 msix_top,synth_cells,4687
 msix_top,timed_endpoints,6034
-msix_top,wire_length_um,154550
+msix_top,wire_length_um,156141
 msix_top-eco,bench_cycles,4822
 msix_top-eco,bench_max_latency_cycles,10
 msix_top-eco,bench_messages_per_cycle,1
@@ -89,16 +89,16 @@ msix_top-eco,bench_mixed_request_share,0.028
 msix_top-eco,bench_single_bank_messages_per_cycle,1
 msix_top-eco,bench_workload_end_ns,4534.4
 msix_top-eco,bench_workload_start_ns,2310.4
-msix_top-eco,cell_area_um2,1532.17
+msix_top-eco,cell_area_um2,1546.03
 msix_top-eco,core_area_um2,82083.2
 msix_top-eco,die_area_um2,83299.8
 msix_top-eco,excepted_endpoints,264
 msix_top-eco,exceptions,9
-msix_top-eco,hold_slack_ns,0.007686
+msix_top-eco,hold_slack_ns,0.014525
 msix_top-eco,max_delays_ns,1.111
 msix_top-eco,period_ns,1.111
-msix_top-eco,power_mw,153.756
-msix_top-eco,setup_slack_ns,0.024155
+msix_top-eco,power_mw,153.737
+msix_top-eco,setup_slack_ns,0.048437
 msix_top-eco,synth_cells,4687
 msix_top-eco,timed_endpoints,6034
-msix_top-eco,wire_length_um,154550
+msix_top-eco,wire_length_um,156141

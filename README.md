@@ -16,98 +16,131 @@ an event front end (`msix_frontend`, one two-port SRAM) and an L-shaped top
 replay and a new event for the same vector meet in the forwarding window),
 made as a patch on the routed bank database.
 
-![Routed top level, run R10](runs/images/msix_top_routed.png)
+![Routed top level, run R11](runs/images/msix_top_routed.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit a89d5d0. Its figures come from run R10
-(`runs/route_r10.rst`): one `make -j3 signoff` of both revisions of every
-level from a clean checkout with `build/` empty, 3 h 33 min.
+Release 1.1 is commit 378e942. Its figures come from run R11
+(`runs/route_r11.rst`): `make -j3 signoff` of both revisions of every level
+from a clean checkout with `build/` empty, then `make handoff`. The run was
+stopped four times and started again on a later commit, with the stages
+whose inputs had not changed kept by their content stamps; the record says
+why. The bank's routed database is the same as in runs R6, R8 and R10.
+The sign-off command's runs of the front end, the top and revision B's top
+that renewed `runs/signoff.csv` (`--record`) were made by hand beside the
+run, before `make signoff` ran the command on every level.
 
 | Level | Base revision | Revision B |
 |---|---|---|
 | msix_bank | SIGNOFF PASS | SIGNOFF PASS (`msix_bank-eco`) |
 | msix_frontend | SIGNOFF PASS | the base front end |
 | msix_top | SIGNOFF OPEN: IR, a tool item | SIGNOFF OPEN (`msix_top-eco`): IR, a tool item |
-| Scan flush, flat timing, targets, top IR share, four-state run | all pass | all pass |
+| Scan flush, flat timing, targets, top IR share, four-state run | scan, targets, top IR share and four-state run pass; flat timing FAIL (setup -0.9 ps at SS, func) | scan, targets, top IR share and four-state run pass; flat timing FAIL (setup -1.4 ps at SS, func) |
 
-The design as a whole is therefore not signed off: the sign-off command's
-IR-drop analysis of the top cannot serve a hierarchy. It draws each
-partition's whole power from one node of its supply pin and reads 5.34% on
-VDD and 5.68% on VSS there (tried again in runs R7 to R10 with signoff
-1.6d). The project's own check, `make top-ir`, solves the top's share as the
-specification splits it: 0.783% against 1.5% in both revisions. Every other
-check of every level passes, and `signoff run --release` was not run, since
-items are open.
+The design as a whole is therefore not signed off, for two reasons. The
+sign-off command's IR-drop analysis of the top cannot serve a hierarchy:
+it draws each partition's whole power from one node of its supply pin and
+reads 5.34% on VDD and 5.68% on VSS there (tried again in this run
+with signoff 1.6d). The project's own check, `make top-ir`, solves the
+top's share as the specification splits it: 0.783% on VDD and 0.782% on VSS against 1.5% in both
+revisions. And the project's flat timing misses setup by 0.9 ps at SS in
+func mode (-1.4 ps in revision B), on two event-buffer registers of the front
+end reached from the top's port evt_function[85], which the top's hold
+repair gave five hold buffers for the front end's input hold
+(`runs/route_r11.rst`, section 6). Every other check of every level
+passes, and `signoff run --release` was not run, since items are open.
 
-Main holds the changes for release 1.1, which are not yet built from a
-clean checkout. Release 1.0's hand-off has one electrical fault that no
-level's sign-off saw: the front end drove each disp\_ bit to all four banks
-through one top buffer, up to 793.7 ps of slew at a bank's input in flat
-timing (236 pins over 320 ps at SS). The partitions' timing views now carry
-their ports' limits, the top buffers every partition input and builds the
-disp\_ repeater tree in the strip, flat timing judges every net between
-levels, and the hand-off carries constraints written by the timer that
-load without the sign-off command (`doc/design_review.rst`, section 7).
-Runs T1 to T3 built the top with these changes on run R10's partitions
-(`runs/top_t1.rst`): in run T3 no pin of a net between levels is over a
-limit, flat timing passes (setup +21.0 ps, hold +4.1 ps), and the sign-off
-command gives the top SIGNOFF OPEN with IR, the tool item, as its only open
-check (setup +25.1 ps, hold +7.7 ps).
-The tables below keep release 1.0's figures until the release run.
+Changes since release 1.0 (commit a89d5d0, run R10), each with its row of
+the design review:
+
+- Reads are counted against the four completion slots when they transfer
+  at tl_req (row 42). Release 1.0 accepted a fifth and a sixth read while
+  tl_cpl_ready was low, against the interface specification, section 8.
+- The front end's inputs have a minimum delay of 22 ps in both modes, as
+  the design specification, section 11, states (row 43); release 1.0 gave
+  200 ps in mode shift. The front end's and the top's constraints hold
+  scan_en only after the port budgets have taken the mean clock arrival,
+  so that the flow counts the shift budgets from sign-off's register.
+- The top buffers every partition input and builds the disp\_ repeater
+  trees in the strip; the partitions' timing views carry their ports'
+  limits; flat timing fails on any slew, capacitance or fanout miss at a
+  pin of a net between levels (row 37). Release 1.0 had 236 pins over the
+  320 ps slew limit at SS and 184 at FF on those nets; run R11 has none.
+- The hand-off carries an SDC of each mode and corner written by the timer,
+  which loads without the sign-off command (row 39).
+- The post-route ECO stage keeps the routed wires for a repair of Vt swaps
+  alone (row 46); `make check` runs revision B's function checks too
+  (row 44).
+
+| Figure | Release 1.0 (run R10) | Release 1.1 (run R11) |
+|---|---|---|
+| Setup at SS, sign-off command | bank +1.8, front end +8.6, top +16.9 ps | bank +1.8, front end +8.2, top +49.1 ps |
+| Hold at FF, sign-off command | bank +3.9, front end +3.5, top +11.6 ps | bank +3.9, front end +6.4, top +14.5 ps |
+| Front end's shift hold (22 ps minimum) | not judged: 200 ps minimum | +9.8, +9.5, +6.4 ps at SS, TT, FF |
+| Flat timing, base revision | setup +1.9, hold +4.1 ps, skew 14.0 ps | FAIL: setup -0.9 ps at SS in func (PASS in the other three sessions), hold +5.6 ps, skew 20.7 ps |
+| Pins over a limit on nets between levels (SS, FF) | 236, 184 (not judged then) | 0, 0 |
+| Cells in the final databases | 95,528 | 98,224 |
+| Block power at TT (estimate) | 153.7 mW | 153.7 mW |
+| Top's IR share | 0.783% VDD, 0.782% VSS | 0.783% on VDD and 0.782% on VSS |
 
 Open items (`signoff/pending`):
 
-- `msix_top:ir`: tool item, 5.33% VDD and 5.68% VSS at one node of
-  u_bank1's supply pin; the top's share 0.783% and 0.782% (`make top-ir`).
+- `msix_top:ir`: tool item, 5.34% VDD and 5.68% VSS at one node of
+  u_bank1's supply pin; the top's share 0.783% on VDD and 0.782% on VSS (`make top-ir`).
 - `msix_top-eco:ir`: the same tool item on revision B's top; its share
-  0.783% and 0.782% (`make eco-checks`).
+  0.783% on VDD and 0.782% on VSS (`make eco-checks`).
 
-Other open work, not on the pending list: every signal net of revision B's
+Other open work, not on the pending list: flat timing's setup miss of
+0.9 ps above, which no level's own sign-off sees, since each times the
+other levels by their views; every signal net of revision B's
 bank is routed again along the base's guides with its untouched clock nets
-kept (12,246 nets rerouted in the sign-off command, run R10), since three
-ways of routing the changed nets alone did not come clean
-(`runs/eco_e4.rst`).
+kept (12,246 nets rerouted in the sign-off command, run R11), since
+three ways of routing the changed nets alone did not come clean
+(`runs/eco_e4.rst`). The bank's constraints still hold scan_en before the
+port budgets take the mean clock arrival (its inputs have a minimum of
+0 ps, and sign-off passes its shift hold); they were left as they are so
+that the bank's routed database, which revision B is patched on, stays the
+same.
 
-Netlist freeze: the base revision's netlists are frozen at commit a89d5d0,
-whose `make` rebuilds the routed bank database that revision B starts from
-(the same MD5 sum in runs R6, R8 and R10). After it, the base RTL, netlists
-and flow scripts change only for a reason from a report, a review or a
-failing test. Commit 1986148 changed the post-route ECO stage for such a
-reason (design review, row 35); on run R10's routed levels it finds no miss
-and keeps each routed database as it was.
+Netlist freeze: the bank's netlist and routed database are frozen at commit
+a89d5d0 and unchanged since (the same MD5 sum in runs R6, R8, R10 and R11).
+The front end's RTL changed after it for the read-acceptance fault of
+row 42, and its netlist and the top's with it; their constraints changed for
+row 43. After release 1.1 the RTL, netlists and flow scripts change only for
+a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 Each figure names the run and commit that made it (records in `runs/`).
-Figures that rest on the SRAMs' typical-only Liberty are estimates. Run R10
-is at commit a89d5d0; B is revision B.
+Figures that rest on the SRAMs' typical-only Liberty are estimates. Run R11
+is at commit 378e942; B is revision B.
 
 | Target | Goal | Result | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.111 ns | bank +1.8 ps, front end +8.6 ps, top +16.9 ps; B: bank +4.1 ps, top +16.9 ps (sign-off command) | R10 |
-| Hold in both modes | met at FF | bank +3.9 ps, front end +3.5 ps, top +11.6 ps; B: bank +3.7 ps, top +11.6 ps (sign-off command) | R10 |
-| Flat timing across the hierarchy, final netlists | setup and hold met; 30 ps of skew between partitions | FLAT TIMING PASS in func and shift at SS and FF: setup +1.9 ps, hold +4.1 ps, skew between the partitions' boundary registers 14.0 ps at SS; B: setup +1.4 ps, hold +4.1 ps, 14.0 ps | R10 (`make signoff`) |
-| Scan chains | at most about 1,200 flops, within one partition and domain | 24 chains, 21,209 flops, all shift on the final netlists (SCAN PASS); B: 21,217 flops, the two new flops of each bank in chain 2 (1,035 flops) | R10 |
-| Throughput | 1.0 message per cycle | 1.000 in both revisions (sign-off command's bench) | R10 |
-| Uncontended latency | <= 13 cycles | 10 in both revisions (sign-off command's bench) | R10 |
+| Core clock at SS, 0.63 V, 100 C | 1.111 ns | bank +1.8 ps, front end +8.2 ps, top +49.1 ps; B: bank +4.1 ps, top +48.4 ps (sign-off command) | R11 |
+| Hold in both modes | met at FF | bank +3.9 ps, front end +6.4 ps, top +14.5 ps; B: bank +3.7 ps, top +14.5 ps (sign-off command) | R11 |
+| Flat timing across the hierarchy, final netlists | setup and hold met; 30 ps of skew between partitions | FLAT TIMING FAIL in func at SS: setup -0.9 ps (B -1.4 ps) on two front-end registers reached from the top's port evt_function[85]; PASS in func at FF and in shift at SS and FF; hold +5.6 ps, skew between the partitions' boundary registers 20.7 ps at SS; no pin over a limit on the 1,756 nets between levels | R11 (`make signoff`) |
+| Scan chains | at most about 1,200 flops, within one partition and domain | 24 chains, 21,208 flops, all shift on the final netlists (SCAN PASS); B: 21,216 flops, the two new flops of each bank in chain 2 (1,035 flops) | R11 |
+| Throughput | 1.0 message per cycle | 1.000 in both revisions (sign-off command's bench) | R11 |
+| Uncontended latency | <= 13 cycles | 10 in both revisions (sign-off command's bench) | R11 |
 | One message per cycle into one bank at depths 8 and 20 | 1.0 | 1.000 at both depths | B1, 1789f51 |
-| Mutants caught (bars 85%, 70% in control) | every level | bank 30 of 30 and 20 of 20, front end 27 of 30 and 20 of 20, top 27 of 30 and 20 of 20; B: bank 30 and 20, top 27 and 20 | R10 |
-| Coverage (bar 90%) | lines and branches | bank and front end 100%; top 99.65% lines, 99.00% branches; B: bank 100%, top 99.65% lines, 99.00% branches | R10 |
+| Read acceptance | a read only while one of four completion slots is free | four of eight reads accepted with tl_cpl_ready low, then one for each completion; writes accepted with four reads outstanding (+test=credits); every read transfer checked in every run | R11 |
+| Mutants caught (bars 85%, 70% in control) | every level | bank 30 of 30 and 20 of 20, front end 27 of 30 and 20 of 20, top 27 of 30 and 20 of 20; B: bank 30 and 20, top 27 and 20 | R11 |
+| Coverage (bar 90%) | lines and branches | bank and front end 100%; top 99.65% lines, 99.00% branches; B: bank 100%, top 99.65% lines, 99.00% branches | R11 |
 | Uncertainty | 33 ps setup, 8 ps hold | in the constraints of every level and mode | early sign-off in CI |
-| Port budgets | events 600 ps, transaction layer 450 ps, ring 4 ns | in the top's constraints | early sign-off in CI |
-| SLVT share | <= 35% of cells | bank 0.0%, front end 2.1%, top 5.3%, whole block 1.0% (final databases, both revisions) | R10 (`make targets`) |
-| Partition utilization at RTL freeze | 54% | bank 50.5%, front end 46.5% (synthesized cells and macros over the frozen core, as the design specification, section 8.1, defines it) | R10 (`make targets`) |
-| Outline (die area goal) | bank 12,711 um2, front end 4,661 um2, top 83,300 um2 | bank 12,710.9, front end 4,660.7, top 83,300 um2; every goal passes in both revisions (sign-off command) | R10 |
-| Channels between partitions | <= 10 um | 4.896, 9.648 and 4.896 um; the strip (20.3 um) holds top logic | R10 (`make targets`) |
-| Static IR drop | 1.5% per partition, 1.5% top | bank 0.381% (B 0.383%), front end 1.235% at their M6 crossings (sign-off command); top 0.783% in both revisions by `make top-ir` (the command reads 5.34% at one node of a bank's pin, a tool item); estimates on the SRAMs' given powers | R10 |
-| Routing layers | partitions M1-M5, top M1-M7 | every level routed within them, no router violation | R10 |
-| Size (estimate) | about 110,000 placed cells, 33 SRAMs | 95,528 cells in the final databases (banks counted four times), 33 SRAMs; 68,810 cells synthesized: bank 13,004 at depth 20, front end 12,107, top 4,687 | R10; R6, 25f781d |
-| Power, sustained workload | reported | bank 35.10 mW, front end 10.29 mW at TT; 153.7 mW for the block; B the same to 0.01 mW (estimates that err high, split below) | R10 |
-| DRC and LVS | clean | every level of both revisions clean in the sign-off command (its deck on 173 of 864 windows at the top, 36 windows in each partition) | R10 |
-| ECO revision | one message when a replay and an event meet; at most 300 cells added or moved a bank | specified; one message at distances 1 and 2 in every bank in the testbench; models checked; in layout 15 cells added, one removed, none of the others moved (goal 300), equivalence with revision B's RTL and frozen clock tree, placement, pins and outline in the sign-off command; supply grid unchanged in the ECO stage's own frozen compare | E1, 076b21e; R10 |
+| Port budgets | events 600 ps, transaction layer 450 ps, ring 4 ns; front end's inputs at least 22 ps | in the top's and the front end's constraints, in both modes | early sign-off in CI |
+| SLVT share | <= 35% of cells | bank 0.0%, front end 2.3%, top 7.9%, whole block 1.4% (final databases) | R11 (`make targets`) |
+| Partition utilization at RTL freeze | 54% | bank 50.5%, front end 47.3% (synthesized cells and macros over the frozen core, as the design specification, section 8.1, defines it) | R11 (`make targets`) |
+| Outline (die area goal) | bank 12,711 um2, front end 4,661 um2, top 83,300 um2 | bank 12,710.9, front end 4,660.7, top 83,300 um2; every goal passes in both revisions (sign-off command) | R11 |
+| Channels between partitions | <= 10 um | 4.896, 9.648 and 4.896 um; the strip (20.0 um) holds top logic | R11 (`make targets`) |
+| Static IR drop | 1.5% per partition, 1.5% top | bank 0.381% (B 0.383%), front end 1.236% at their M6 crossings (sign-off command); top 0.783% in both revisions by `make top-ir` (the command reads 5.34% at one node of a bank's pin, a tool item); estimates on the SRAMs' given powers | R11 |
+| Routing layers | partitions M1-M5, top M1-M7 | every level routed within them, no router violation | R11 |
+| Size (estimate) | about 110,000 placed cells, 33 SRAMs | 98,224 cells in the final databases (banks counted four times), 33 SRAMs; 69,212 cells synthesized: bank 13,004 at depth 20, front end 12,509, top 4,687 | R11 |
+| Power, sustained workload | reported | bank 35.10 mW, front end 10.08 mW at TT; 153.7 mW for the block; B the same to 0.01 mW (estimates that err high, split below) | R11 |
+| DRC and LVS | clean | every level of both revisions clean in the sign-off command (its deck on 173 of 864 windows at the top, 36 windows in each partition) | R11 |
+| ECO revision | one message when a replay and an event meet; at most 300 cells added or moved a bank | specified; one message at distances 1 and 2 in every bank in the testbench; models checked; in layout 15 cells added, one removed, none of the others moved (goal 300), equivalence with revision B's RTL and frozen clock tree, placement, pins and outline in the sign-off command; supply grid unchanged in the ECO stage's own frozen compare | E1, 076b21e; R11 |
 
-The design comes out at 87% of the placed-cell estimate (95,528 of about
+The design comes out at 89% of the placed-cell estimate (98,224 of about
 110,000) with the queue depth at 20, the largest accepted depth; the flops
 are near their estimates and the logic cells are fewer. No cell was added to
 reach a size.
@@ -118,7 +151,7 @@ each SRAM (`power.macro_mw` in the locked limits: 2.0 mW a 256x64, 1.2 mW a
 256x34, 1.0 mW for the 64x64) to the power that the SRAMs' own Liberty
 already gives them. The SRAM part is therefore counted twice, and the SRAM
 views are typical-only abstract models, so the SRAM parts and the totals
-below are estimates that err high. The split of run R10 is given in the
+below are estimates that err high. The split of run R11 is given in the
 following table (sign-off command, power groups). Logic is the sequential
 and combinational cells, and clock the clock network's cells. The top's
 whole-block figure holds the four banks and the front end at their own
@@ -127,11 +160,11 @@ totals.
 | Level | SRAM (Liberty + specification) | Logic | Clock | Total |
 |---|---|---|---|---|
 | msix_bank | 33.20 mW (20.40 + 12.80), estimate | 0.90 mW | 1.00 mW | 35.10 mW, estimate |
-| msix_frontend | 5.97 mW (4.97 + 1.00), estimate | 2.14 mW | 2.18 mW | 10.29 mW, estimate |
-| msix_top, own cells | none | 1.11 mW | 1.87 mW | 2.98 mW |
-| msix_top, whole block | 138.78 mW, estimate | 6.85 mW | 8.03 mW | 153.66 mW, estimate |
+| msix_frontend | 5.97 mW (4.97 + 1.00), estimate | 2.22 mW | 1.89 mW | 10.08 mW, estimate |
+| msix_top, own cells | none | 1.23 mW | 2.04 mW | 3.27 mW |
+| msix_top, whole block | 138.78 mW, estimate | 7.05 mW | 7.92 mW | 153.74 mW, estimate |
 | msix_bank-eco | 33.20 mW (20.40 + 12.80), estimate | 0.90 mW | 1.00 mW | 35.10 mW, estimate |
-| msix_top-eco, whole block | 138.78 mW, estimate | 6.84 mW | 8.03 mW | 153.65 mW, estimate |
+| msix_top-eco, whole block | 138.78 mW, estimate | 7.04 mW | 7.92 mW | 153.74 mW, estimate |
 
 A bank's eight SRAMs thus count 33.20 mW against the specification's
 12.8 mW at full load.
@@ -193,15 +226,16 @@ tree, placement, pins, pin order, ports and outline, and has no key for the
 supply grid. The grid is checked by the project's frozen compare in the ECO
 stage (`flow/scripts/eco_patch.py`), which compares every supply wire and
 via of revision B's bank with the base bank by layer and box and fails on
-any difference. `make eco-grid-bad` shows it failing. In run R10 that
-compare counted the shapes of each supply net.
+any difference. `make eco-grid-bad` shows it failing. In run R11 it found
+every supply wire and via of revision B's bank unchanged.
 
 The stage `eco` lists the true misses of each mode on the routed database's
 extraction, repairs each hold miss with the level's margin plus the amount
 by which the repair's own parasitic estimate reads it better than the
 extraction, routes the level again along its guides with the untouched clock
 nets kept, and drops a repair whose route leaves a marker, so that sign-off
-sees the miss.
+sees the miss. A repair of Vt swaps alone is made again on the routed
+database as read from disk, with every wire kept.
 
 The partitions' timing views carry their ports' limits, 320 ps of slew on
 every input (the cells' limit) and 4 fF on every output (the load of the
@@ -212,10 +246,7 @@ driver that the partitions' constraints assume. A net whose only load is
 that pin and whose driver stands within 10 um keeps that driver (the port
 buffers beside the front end). The net between buffer and pin is
 dont_touch, and repair builds the repeater tree of the disp_ bus in the
-strip above the banks. In run R10 one buffer drove each disp_ bit to all
-four banks, and flat timing, which then reported slew without judging it,
-listed 236 pins over 320 ps at SS and 184 at FF, the worst 793.7 ps in
-u_bank3. Flat timing now fails on any such miss at a pin of a net that
-crosses a level boundary.
+strip above the banks. Flat timing fails on any slew, capacitance or
+fanout miss at a pin of a net that crosses a level boundary.
 
 Build outputs go to `build/`.
