@@ -183,8 +183,8 @@ each file serves its own corner only.
 ``make handoff`` reads every copied file in such a session and compares its
 worst setup and hold slack with the flow's final timing of the same level,
 mode and corner. Any message while the views are read, or a difference
-above 0.5 ps, fails it. In run R11 the two agreed to @SDCCMP@ at every
-level, revision, mode and corner.
+above 0.5 ps, fails it. In run R11 the two agreed to 0.0 ps at every
+level, revision, mode and corner (72 comparisons).
 
 The flow's own constraints (``constraints/<level>/func.sdc``, ``shift.sdc``
 and ``common.sdc``) are not handed off. They source the sign-off command's

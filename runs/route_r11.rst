@@ -210,7 +210,14 @@ counted four times).
 8 Hand-off
 ==========
 
-@HANDOFF@
+``make handoff``, run after ``make signoff`` in the same folder at commit
+797b776 (documents and records only after 378e942), built nothing and
+copied 60 files a revision into ``build/handoff/base`` and
+``build/handoff/eco`` in 3 minutes; ``sha256sum -c manifest.sha256`` passed
+in both. Each level's SDC of each mode and corner, read in a bare OpenSTA
+session with the hand-off Liberty, netlist and SPEF, gave the flow's final
+worst setup and hold slack to 0.0 ps in all 72 comparisons (36 a
+revision), for example the front end's shift hold at FF, +6.8 ps in both.
 
 9 Function and CI
 =================
