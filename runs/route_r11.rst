@@ -239,10 +239,11 @@ all on Verilator.
 
 ``make check`` runs revision B's function checks beside the base's
 (``bench-both``, which fails when either does, seen with an unknown check
-name). CI in a clean clone with an empty HOME passed at commit 8033629
-beside this run's layout (27 minutes under that load, at nice 5; 16.8 and
-17.6 minutes at two earlier commits of this run, with the two groups side
-by side and in series). No CI run was timed on an idle machine.
+name). CI in a clean clone with an empty HOME passed at commit c6b30fd on
+an otherwise idle machine in 11.9 minutes, within the 20-minute aim; beside
+this run's layout it took 27 minutes at commit 8033629 (at nice 5), and
+16.8 and 17.6 minutes at two earlier commits with the two groups side by
+side and in series.
 
 10 Open
 =======
