@@ -89,10 +89,12 @@ Open items (`signoff/pending`):
   u_bank1's supply pin; the top's share 0.783% on VDD and 0.782% on VSS (`make top-ir`).
 - `msix_top-eco:ir`: the same tool item on revision B's top; its share
   0.783% on VDD and 0.782% on VSS (`make eco-checks`).
+- `flat-timing`: the project's flat timing, setup -0.9 ps at SS in func mode
+  (-1.4 ps in revision B) on the crossing from the top's port
+  evt_function[85] into the front end, which no level's own sign-off sees,
+  since each times the other levels by their views.
 
-Other open work, not on the pending list: flat timing's setup miss of
-0.9 ps above, which no level's own sign-off sees, since each times the
-other levels by their views; every signal net of revision B's
+Other open work, not on the pending list: every signal net of revision B's
 bank is routed again along the base's guides with its untouched clock nets
 kept (12,246 nets rerouted in the sign-off command, run R11), since
 three ways of routing the changed nets alone did not come clean
