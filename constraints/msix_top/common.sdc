@@ -15,6 +15,32 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # ----------------------------------------------------------------------------
+# Setup margin at the partitions
+# ----------------------------------------------------------------------------
+# The top times each partition by its timing view, and a path that ends in a
+# partition by the view's setup at the partition's pin. Linked flat with the
+# partitions' netlists and extractions, the same path reads up to 54.7 ps
+# worse at SS on the crossings from the top's event ports into the front
+# end (run R11, 405 front-end inputs compared, median 49.6 ps): the port
+# budgets count from the mean clock arrival of every register of the flat
+# design, 31.6 ps later than the top's own registers' mean, and the front
+# end's registers take their clock about 20 ps earlier than its view tells.
+# The top's hold repair had spent the difference on hold buffers for the
+# front end's input hold, and flat timing then missed setup. Every setup
+# check at a partition's clock pin keeps this margin on top of the clock's
+# uncertainty, so that the top's repair, reports and sign-off keep that much
+# in hand on every crossing into a partition. The margin only tightens: it
+# is set on the partitions' clock pins, which the flat design does not time
+# as register clock pins, and the hold uncertainty there stays the clock's.
+set partition_setup_margin 60
+set partition_clock_pins [get_pins {u_frontend/clk u_bank*/clk}]
+if {[llength $partition_clock_pins] != 5} {
+    error "common.sdc: [llength $partition_clock_pins] of 5 partition clock pins found"
+}
+set_clock_uncertainty -setup [expr {33 + $partition_setup_margin}] $partition_clock_pins
+set_clock_uncertainty -hold  8 $partition_clock_pins
+
+# ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
 # The hand-off timing views are written with no drivers, because
