@@ -403,6 +403,104 @@ foreach level [concat $partitions top] {
 close $levels
 
 # ----------------------------------------------------------------------------
+# Hold delay on the crossings into a partition
+# ----------------------------------------------------------------------------
+# The top repairs a partition input's hold on the partition's view, and the
+# delay that it puts on the crossing costs the setup of the paths behind the
+# pin inside the partition. Every partition input is traced along its worst
+# setup path, back from the first pin inside the partition through the top's
+# buffers; the hold buffers among them (the repair's hold* cells) are counted
+# with their delay at this corner. Each input that has any is listed with
+# its setup and hold slack, and one with negative setup fails here by name.
+proc top_hold_buffers {points partition} {
+  set first -1
+  for {set k 0} {$k < [llength $points]} {incr k} {
+    if {[owner [get_full_name [get_property [lindex $points $k] pin]]] eq $partition} {
+      set first $k
+      break
+    }
+  }
+  if {$first < 1} {
+    return {}
+  }
+  set count 0
+  set delay 0.0
+  for {set j [expr {$first - 1}]} {$j >= 1} {incr j -1} {
+    set name [get_full_name [get_property [lindex $points $j] pin]]
+    if {[owner $name] ne "top" || [get_ports -quiet $name] ne ""} {
+      break
+    }
+    set pin [get_pins $name]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {![string match BUF* [get_property $cell ref_name]]} {
+      break
+    }
+    if {[string match hold* [get_full_name $cell]]} {
+      incr count
+      set delay [expr {$delay + [get_property [lindex $points $j] arrival] \
+                               - [get_property [lindex $points [expr {$j - 1}]] arrival]}]
+    }
+  }
+  return [list $count $delay]
+}
+
+set held [open $reports/hold_crossings.rpt w]
+puts $held [format "%-44s %6s %10s %10s %10s" pin buffers delay_ps setup_ps hold_ps]
+set held_rows   {}
+set inputs_seen 0
+foreach inst $partitions {
+  foreach pin [get_pins $inst/*] {
+    if {[get_property $pin direction] ne "input" || [get_property $pin clocks] ne ""} {
+      continue
+    }
+    set setup_ends [find_timing_paths -through $pin -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $setup_ends] == 0} {
+      continue
+    }
+    incr inputs_seen
+    set held_end   [lindex $setup_ends 0]
+    set held_setup [get_property $held_end slack]
+    set found      [top_hold_buffers [get_property $held_end points] $inst]
+    if {[llength $found] == 0 || [lindex $found 0] == 0} {
+      continue
+    }
+    set hold_ends [find_timing_paths -through $pin -path_delay min -group_path_count 1 -endpoint_path_count 1]
+    set held_hold [expr {[llength $hold_ends] ? [get_property [lindex $hold_ends 0] slack] : "none"}]
+    lappend held_rows [list [get_full_name $pin] {*}$found $held_setup $held_hold]
+  }
+}
+set held_rows [lsort -real -index 3 $held_rows]
+foreach row $held_rows {
+  lassign $row held_name held_count held_delay held_setup held_hold
+  puts $held [format "%-44s %6d %10.1f %10.1f %10s" $held_name $held_count $held_delay $held_setup \
+                [expr {$held_hold eq "none" ? "none" : [format %.1f $held_hold]}]]
+}
+puts $held ""
+puts $held [format "%d of %d timed partition inputs have hold buffers of the top on their worst setup path." \
+              [llength $held_rows] $inputs_seen]
+close $held
+if {$inputs_seen == 0} {
+  lappend failures "hold crossings: no partition input is timed"
+}
+foreach row $held_rows {
+  lassign $row held_name held_count held_delay held_setup held_hold
+  if {$held_setup < 0} {
+    lappend failures [format "hold crossings: setup %.1f ps at %s behind %d hold buffers of the top (%.1f ps)" \
+                        $held_setup $held_name $held_count $held_delay]
+  }
+}
+if {[llength $held_rows] > 0} {
+  lassign [lindex $held_rows 0] held_name held_count held_delay held_setup held_hold
+  set held_summary [format "%d partition inputs with hold buffers of the top; worst setup %.1f ps at %s (%d buffers, %.1f ps)" \
+                      [llength $held_rows] $held_setup $held_name $held_count $held_delay]
+} else {
+  set held_summary "no partition input has hold buffers of the top on its worst setup path"
+}
+
+# ----------------------------------------------------------------------------
 # Slew, capacitance and fanout
 # ----------------------------------------------------------------------------
 # Nets that cross a level boundary, traced flat from each partition pin.
@@ -855,7 +953,7 @@ close $ends
 # ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
-foreach section {annotation setup hold boundary budget levels electrical clocks reset crossing_clocks} {
+foreach section {annotation setup hold boundary budget levels hold_crossings electrical clocks reset crossing_clocks} {
   if {![file exists $reports/$section.rpt] || [file size $reports/$section.rpt] == 0} {
     lappend failures "report: $section.rpt missing or empty"
   }
@@ -875,6 +973,8 @@ puts $summary ""
 puts $summary [exec cat $reports/boundary.rpt]
 puts $summary ""
 puts $summary [exec cat $reports/levels.rpt]
+puts $summary ""
+puts $summary "Hold delay on the crossings into a partition: $held_summary"
 puts $summary ""
 puts $summary [exec cat $reports/electrical.rpt]
 puts $summary ""

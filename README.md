@@ -209,7 +209,7 @@ sign-off of every level.
 | `make abstract` | the partitions' abstracts from placement, which the top is placed against |
 | `make views` | hand-off views of every routed level: LEF, Liberty of each mode and corner with the ports' slew and load limits, netlist, SPEF, and an SDC of each mode and corner written from the final database |
 | `make scan` | scan shift through every chain of the flat netlist (`make scan-cut` must fail) |
-| `make flat-timing` | flat timing of the top with every partition's netlist (stage set by `FLAT_STAGE`); fails on a slew, capacitance or fanout miss at any pin of a net that crosses a level boundary |
+| `make flat-timing` | flat timing of the top with every partition's netlist (stage set by `FLAT_STAGE`); fails on a slew, capacitance or fanout miss at any pin of a net that crosses a level boundary, and lists every partition input that has hold buffers of the top on its worst setup path, failing by name on one whose setup misses |
 | `make targets` | utilization, channel and SLVT targets on every level (`make targets-bad` must fail on each) |
 | `make top-ir` | the top's share of the static IR drop, from its M7 pins to the partitions' V5 vias (`make top-ir-bad` must fail) |
 | `make eco-rtl`, `make eco-synth`, `make eco-bench` | revision B's RTL (the patches of `eco/` on a copy), its synthesized bank, and its function checks |
