@@ -243,7 +243,9 @@ ring_clk    10 ns (100 MHz)       10 ns            asynchronous to clk
 ==========  ====================  ===============  ================================
 
 The block is constrained with 33 ps of setup uncertainty and 8 ps of hold
-uncertainty on each clock. The port budgets of section 4 count from the mean
+uncertainty on each clock. Inside the top, setup checks at the partitions'
+clock pins take 93 ps (design specification, section 11), which the top's
+SDC of the hand-off carries. The port budgets of section 4 count from the mean
 clock arrival at the block's registers. The chip's clock tree must therefore
 balance the block's clock insertion delay, which its Liberty views give, with
 the registers outside.

@@ -790,6 +790,20 @@ shift clock's period. Its event-buffer flops sit behind gated clocks up to
 30 ps after the mean, and the hold delay that they need is then added in the
 top's port columns rather than among the front end's crowded event ports.
 
+The top times each partition by its timing view, and a view reads the setup
+of a path into the partition better than the flat netlist does: the port
+budgets of the flat design count from the mean clock arrival of all its
+registers, later than the mean of the top's own, and a partition's
+registers take their clock earlier than its view tells. On the crossings
+from the top's event ports into the front end the difference was up to
+54.7 ps at SS (run R11), and the top's hold repair spent it on hold delay
+for the front end's input hold. Every setup check at a partition's clock
+pin in the top therefore keeps 60 ps more uncertainty than the clock's
+33 ps, so the top's repair and its sign-off keep that much in hand on every
+crossing into a partition; the hold uncertainty there stays 8 ps. The flat
+timing script lists every partition input with hold buffers of the top on
+its worst setup path and fails by name on one that misses setup.
+
 The decide stage (E6 to E7) is the critical path. It takes the 98 bits of read
 data, compares the entry with both forwarding stages, selects the entry,
 decides send, pend or drop, and drives the pending-bit write enable and the
