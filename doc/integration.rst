@@ -183,7 +183,7 @@ each file serves its own corner only.
 ``make handoff`` reads every copied file in such a session and compares its
 worst setup and hold slack with the flow's final timing of the same level,
 mode and corner. Any message while the views are read, or a difference
-above 0.5 ps, fails it. In run R11 the two agreed to 0.0 ps at every
+above 0.5 ps, fails it. In run R12 the two agreed to 0.0 ps at every
 level, revision, mode and corner (72 comparisons).
 
 The flow's own constraints (``constraints/<level>/func.sdc``, ``shift.sdc``
@@ -194,41 +194,40 @@ installed.
 2.8 Status
 ----------
 
-Every level of both revisions was built and run through the sign-off
-command in run R11 (release 1.1, commit 378e942): ``make signoff`` from a
-clean checkout, stopped four times and started again on later commits with
-unchanged stages kept (``runs/route_r11.rst``). The sign-off state of each
-level is given in the following table, with the worst setup slack at SS and
-hold slack at FF in the sign-off command.
+Every level of both revisions was run through the sign-off command in run
+R12 (release 1.2, commit 36d3184): ``make signoff`` in a clone whose build
+folder held run R11's databases, with the top laid out again for its
+setup margin at the partitions' clock pins (``runs/route_r12.rst``); the
+bank, revision B's bank and the front end are run R11's layouts. The
+sign-off state of each level is given in the following table, with the
+worst setup slack at SS and hold slack at FF in the sign-off command.
 
 =============  ========  ======================================================  =====================
 Level          Revision  Sign-off command                                        Run
 =============  ========  ======================================================  =====================
-msix_bank      base      SIGNOFF PASS, setup +1.8 ps, hold +3.9 ps               R11 (route_r11.rst)
-msix_frontend  both      SIGNOFF PASS, setup +8.2 ps, hold +6.4 ps               R11 (route_r11.rst)
-msix_top       base      SIGNOFF OPEN on the IR drop alone, a tool item, with    R11 (route_r11.rst)
-                         setup +49.1 ps and hold +14.5 ps. The top's own share
-                         stands in for the IR drop (0.783% against 1.5%,
-                         ``make top-ir``).
-msix_bank      B         SIGNOFF PASS, setup +4.1 ps, hold +3.7 ps,              R11 (route_r11.rst)
+msix_bank      base      SIGNOFF PASS, setup +1.8 ps, hold +3.9 ps               R12 (route_r12.rst)
+msix_frontend  both      SIGNOFF PASS, setup +8.2 ps, hold +6.4 ps               R12 (route_r12.rst)
+msix_top       base      SIGNOFF OPEN on the IR drop alone, a tool item, with    R12 (route_r12.rst)
+                         setup +31.0 ps (with 60 ps more uncertainty at the
+                         partitions' clock pins) and hold +10.6 ps. The top's
+                         own share stands in for the IR drop (0.783% against
+                         1.5%, ``make top-ir``).
+msix_bank      B         SIGNOFF PASS, setup +4.1 ps, hold +3.7 ps,              R12 (route_r12.rst)
                          equivalence with revision B's RTL included
-msix_top       B         SIGNOFF OPEN on the IR drop alone, the same tool        R11 (route_r11.rst)
-                         item, with setup +48.4 ps and hold +14.5 ps. Its
+msix_top       B         SIGNOFF OPEN on the IR drop alone, the same tool        R12 (route_r12.rst)
+                         item, with setup +31.0 ps and hold +10.6 ps. Its
                          share is 0.783% (``make eco-checks``).
 =============  ========  ======================================================  =====================
 
-Flat timing across the levels misses setup by 0.9 ps at SS in func mode in
-the base revision (-1.4 ps in revision B) and passes in every other mode and
-corner (run R11). The two failing endpoints are event-buffer registers of
-the front end reached from the top's port evt_function[85], on which the
-top's hold repair put five hold buffers for the front end's input hold; no
-level's own timing sees it, since each times the others by their views.
-The worst hold slack is +5.6 ps at FF, and the skew between the partitions'
-boundary registers 20.7 ps at SS against 30 ps. No pin of the 1,756 nets
-that cross a level boundary is over a slew, capacitance or fanout limit at
-SS or FF; run R10's netlists had 236 pins over the 320 ps slew limit at SS
-and 184 at FF, every one the input of a partition's port buffer, which the
-top's boundary buffers (section 4) now serve.
+Flat timing across the levels passes in func and shift mode at SS and FF in
+both revisions (run R12). The worst setup slack is +7.8 ps at SS in func
+mode in both, on a path from the top's port tl_cpl_ready into a clock gate's
+enable in the top; the 374 partition inputs that have hold buffers of the
+top on their worst setup path pass setup by at least 59.0 ps. The worst
+hold slack is +5.6 ps at FF (revision B +4.8 ps), and the skew between the
+partitions' boundary registers 13.7 ps at SS against 30 ps. No pin of the
+1,756 nets that cross a level boundary is over a slew, capacitance or
+fanout limit at SS or FF.
 
 3 Clocks and resets
 ===================
@@ -386,19 +385,19 @@ top and 1.5% in each partition. The chip's own drop to the M7 pins comes on
 top of that.
 
 The macros draw 52.2 mW at full load (eight SRAMs of 12.8 mW in all in each
-bank, and 1.0 mW in the front end). The block draws 153.7 mW at TT in the
-sustained workload of its testbench in the sign-off command (run R11). The
+bank, and 1.0 mW in the front end). The block draws 154.6 mW at TT in the
+sustained workload of its testbench in the sign-off command (run R12). The
 figure is an estimate that errs high, because the command adds the
 specification's full-load SRAM powers to the power that the SRAMs' own
 typical-only Liberty gives them. The SRAMs account for 138.8 mW of it,
-and the logic and clock networks of every level for 15.0 mW.
+and the logic and clock networks of every level for 15.8 mW.
 
 8 Scan
 ======
 
 The block has full scan in 24 chains, each within one partition and one clock
 domain, as the following table shows with the lengths of the base revision
-(run R11). In mode shift, scan_en is high and both clocks run at 10 ns. In
+(runs R11 and R12). In mode shift, scan_en is high and both clocks run at 10 ns. In
 mode func, scan_en must be held low.
 
 ==============  ========================  ==========  ==============
@@ -488,11 +487,9 @@ Revision B's bank is signed off: SIGNOFF PASS, equivalence with revision
 B's RTL included. Revision B's top passes every check of the sign-off
 command but the IR drop, which stands as the same tool item as the base
 top's. Of the project's own checks on revision B, the scan flush, the
-targets, the top's IR share and the four-state run pass, and flat timing
-misses setup by 1.4 ps at SS in func mode, as in the base revision
-(section 2.8). Both revisions
-were built and run through the sign-off command in run R11, the run of
-release 1.1 (section 2.8).
+targets, the top's IR share, the four-state run and flat timing pass
+(section 2.8). Both revisions were run through the sign-off command in run
+R12, the run of release 1.2 (section 2.8).
 
 The sign-off command's frozen table keeps the clock tree, the placement
 (macros included), the pins, the pin order, the ports and the outline of
@@ -501,5 +498,6 @@ The grid is covered by the project's frozen compare in the ECO stage, which
 compares every supply wire and via of revision B's bank with the base bank
 by layer and box and fails on any difference. ``make eco-grid-bad`` shows
 it failing on a copy of the base bank with one VDD strap on M5 moved by
-0.048 um. In run R11 the compare found every supply wire and via of
-revision B's bank unchanged.
+0.048 um. In run R11, which made revision B's bank that run R12 signed off
+again, the compare found every supply wire and via of revision B's bank
+unchanged.

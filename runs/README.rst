@@ -421,6 +421,61 @@ estimates.
      - 0 (the command's DRC on 173 of 864 windows, LVS clean)
      - 1,546.0 (own cells)
      - n/a
+   * - R12
+     - f9c7706 (checks at 36d3184), make signoff on run R11's build folder
+     - msix_bank
+     - routed, SIGNOFF PASS (run R11's database, the same as runs R6, R8 and R10)
+     - +1.8 (sign-off command)
+     - 0
+     - +3.9 shift FF (sign-off command)
+     - 0
+     - 0 (the command's DRC and LVS clean)
+     - 2,874.3
+     - n/a
+   * - R12
+     - f9c7706 (checks at 36d3184), make signoff on run R11's build folder
+     - msix_frontend
+     - routed, SIGNOFF PASS (run R11's database)
+     - +8.2 (sign-off command)
+     - 0
+     - +6.4 func FF; shift +9.5 TT (sign-off command)
+     - 0
+     - 0 (the command's DRC and LVS clean)
+     - 2,678.0
+     - n/a
+   * - R12
+     - f9c7706 (checks at 36d3184), make signoff on run R11's build folder
+     - msix_top
+     - routed again from the floorplan with 60 ps more setup uncertainty at the partitions' clock pins, SIGNOFF OPEN: IR tool item only; flat timing PASS (setup +7.8 ps at SS)
+     - +31.0 (sign-off command, with the margin)
+     - 0
+     - +10.6 func and shift FF (sign-off command)
+     - 0
+     - 0 (the command's DRC on 173 of 864 windows, LVS clean)
+     - 1,631.5 (own cells)
+     - n/a
+   * - R12
+     - f9c7706 (checks at 36d3184), make signoff on run R11's build folder
+     - msix_bank-eco
+     - run R11's patched and routed database, SIGNOFF PASS
+     - +4.1 (sign-off command)
+     - 0
+     - +3.7 shift FF (sign-off command)
+     - 0
+     - 0 (the command's DRC and LVS clean)
+     - 2,875.9
+     - n/a
+   * - R12
+     - f9c7706 (checks at 36d3184), make signoff on run R11's build folder
+     - msix_top-eco
+     - the base top with revision B's bank, SIGNOFF OPEN: IR tool item only; flat timing PASS (setup +7.8 ps at SS)
+     - +31.0 (sign-off command, with the margin)
+     - 0
+     - +10.6 func and shift FF (sign-off command)
+     - 0
+     - 0 (the command's DRC on 173 of 864 windows, LVS clean)
+     - 1,631.5 (own cells)
+     - n/a
 
 Records:
 
@@ -447,3 +502,4 @@ Records:
 * ``route_r10.rst``: both revisions of every level from a clean checkout in one ``make signoff``, release 1.0; the hand-off, and the ECO stage on run R8's top.
 * ``top_t1.rst``: the top rebuilt with the partitions' port limits and its boundary buffers on run R10's partitions, the front end's clock branch and input hold.
 * ``route_r11.rst``: both revisions of every level after the read-acceptance fix and the front end's 22 ps shift minimum, release 1.1; the scan_en order in the constraints, the ECO stage's Vt swaps, and flat timing's setup miss at SS.
+* ``route_r12.rst``: the top laid out again with 60 ps of setup margin at the partitions' clock pins, release 1.2; flat timing's hold-delayed crossings, the sign-off command on both revisions of every level.

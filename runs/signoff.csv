@@ -68,19 +68,19 @@ msix_top,bench_mixed_request_share,0.028
 msix_top,bench_single_bank_messages_per_cycle,1
 msix_top,bench_workload_end_ns,4534.4
 msix_top,bench_workload_start_ns,2310.4
-msix_top,cell_area_um2,1546.03
+msix_top,cell_area_um2,1631.47
 msix_top,core_area_um2,82083.2
 msix_top,die_area_um2,83299.8
 msix_top,excepted_endpoints,264
 msix_top,exceptions,9
-msix_top,hold_slack_ns,0.014525
+msix_top,hold_slack_ns,0.010632
 msix_top,max_delays_ns,1.111
 msix_top,period_ns,1.111
-msix_top,power_mw,153.745
-msix_top,setup_slack_ns,0.049057
+msix_top,power_mw,154.567
+msix_top,setup_slack_ns,0.030973
 msix_top,synth_cells,4687
 msix_top,timed_endpoints,6034
-msix_top,wire_length_um,156141
+msix_top,wire_length_um,163598
 msix_top-eco,bench_cycles,4822
 msix_top-eco,bench_max_latency_cycles,10
 msix_top-eco,bench_messages_per_cycle,1
@@ -89,16 +89,16 @@ msix_top-eco,bench_mixed_request_share,0.028
 msix_top-eco,bench_single_bank_messages_per_cycle,1
 msix_top-eco,bench_workload_end_ns,4534.4
 msix_top-eco,bench_workload_start_ns,2310.4
-msix_top-eco,cell_area_um2,1546.03
+msix_top-eco,cell_area_um2,1631.47
 msix_top-eco,core_area_um2,82083.2
 msix_top-eco,die_area_um2,83299.8
 msix_top-eco,excepted_endpoints,264
 msix_top-eco,exceptions,9
-msix_top-eco,hold_slack_ns,0.014525
+msix_top-eco,hold_slack_ns,0.010632
 msix_top-eco,max_delays_ns,1.111
 msix_top-eco,period_ns,1.111
-msix_top-eco,power_mw,153.737
-msix_top-eco,setup_slack_ns,0.048437
+msix_top-eco,power_mw,154.56
+msix_top-eco,setup_slack_ns,0.030973
 msix_top-eco,synth_cells,4687
 msix_top-eco,timed_endpoints,6034
-msix_top-eco,wire_length_um,156141
+msix_top-eco,wire_length_um,163598
